@@ -245,7 +245,7 @@ class SoftArgmin(unittest.TestCase):
         self.assertEqual(table.tolist(), [int(255 * 2 ** (-y / 16) + 0.5) for y in range(128)])
 
     def test_hand_values(self):
-        # all equal: W 2040, N 7140, q = 115260 // 2040 = 56 (the half rounds down)
+        # all equal: W 2040, N 7140, q = 115260 // 2040 = 56
         self.assertEqual(self.disparity(100, [0] * 8), 1592)
 
         # slot 3 alone at 255: W 262, N 790, q = 12771 // 262 = 48
