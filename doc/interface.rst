@@ -246,10 +246,11 @@ four-phase handshake. The outcome of one in flight at a reset is:
 Transfer in flight  Core reset alone          Fabric reset alone
 =================== ========================= =================================
 START               ends with ERROR, and no   the frame may or may not start;
-                    frame runs; or ends OKAY  the AHB transfer is abandoned
-                    if the core acted before
-                    the reset, and the frame
-                    is then abandoned
+                    frame starts; or ends     the AHB transfer is abandoned
+                    OKAY, and the frame runs
+                    if the core took the
+                    request after the reset,
+                    or is abandoned if before
 high-half kernel    ends with ERROR, and the  the word may or may not be
 write               word may or may not be    written; the AHB transfer is
                     written                   abandoned

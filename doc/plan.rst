@@ -1,0 +1,293 @@
+Reacher-CVA plan
+================
+
+Reacher-CVA refines the cost volume of the fine stage of our stereo depth
+network. A DMA engine streams a 1280x800 frame through the block once for
+each pass, one pixel a beat. A pixel carries an 8-bit base disparity and
+eight hypotheses around it, each a four-channel INT8 correlation cost. A pass
+applies one 3x3x3 convolution over row, column and absolute disparity, with
+4 input and 4 output channels, and the last pass also reduces each pixel to a
+disparity with four fractional bits by a soft-argmin. The bit-level
+behaviour at the ports and registers is in the interface document; this plan
+explains how the block is built and derives its sizes and margins.
+
+The block has two levels. ``cva_tile`` is a hardened partition that is
+placed four times, and each copy computes one 320-column strip of the frame.
+``cva_top`` holds the four tiles, the spine logic between them and the
+ports. The sizing parameter is ``LANES`` (L), the number of 16-MAC lanes in a
+tile, set to 4 in ``rtl/cva_pkg.sv``.
+
+Data flow
+---------
+
+Cost words arrive in raster order at the west end of the spine. The strip
+distributor sends each word to the tile whose strip holds its column, and
+the two columns next to a strip boundary to both neighbouring tiles, so that
+every tile receives 322 columns a row. It inserts a zero pixel for column -1
+of strip 0 and column 1280 of strip 3. The pixel buses run along the spine in
+register stages with skid buffers.
+
+A tile keeps four rows of its strip in its row buffer. Three of them feed
+the convolution of the middle row while the fourth is written. Its results
+leave in strip raster order through a result FIFO. The output merge at the
+east end of the spine takes the four tiles' results in turn, one column of
+each strip, runs the soft-argmin on the last pass and drives the output
+port. The DMA writes the four strips with four address pointers, because a
+raster output would need three quarters of a row of 280-bit words in
+registers.
+
+Between passes the DMA reorders the results back to raster order, and the
+next pass reads them as its input. The block does not overlap passes: pass
+p+1 takes no input until every result of pass p has left. At 800 rows the
+lost time is one row's computation a pass, about 0.1%.
+
+Frame control
+-------------
+
+The host writes CONFIG (rows, passes, kernel set) and SHIFT, then CTRL.START.
+The start command carries the whole configuration to the core in one
+handshake, and the core captures it there. This fixes what starts a frame:
+a cost word is never taken outside a started frame, so a core reset in the
+middle of a frame cannot shift the rows of later frames, and a frame never
+mixes an old and a new setting. After a START the core broadcasts layer 0 of
+the captured kernel set to the tiles, then runs the passes. During pass p it
+broadcasts layer p+1 into each tile's next-layer SRAM while p < P-1.
+
+The kernel store holds two sets. While a frame runs, the host may write
+the set that the frame does not hold, and writes to the held set end with
+ERROR, so the host can load the next frame's kernels during the current one.
+
+Tile
+----
+
+========================= ====================================================
+Unit                      Function
+========================= ====================================================
+pixel writer              pairs two incoming pixels and writes the pair's
+                          64 bits into each of the eight slot banks, and the
+                          bases into the base words
+row buffer                24 fakeram_256x64: 8 slot banks of 3 macros; macro m
+                          of a bank holds local columns 108m to 108m+107 of the
+                          four ring rows, two pixels a word; spare words hold
+                          the bases, 8 to a word
+base window               prefetches the bases of the 3x3 neighbourhood and
+                          computes each lane's slot offset a cycle ahead
+offset gather crossbar    reads one neighbour pixel from the 8 banks, enabling
+                          only the addressed macro of each bank, selects the
+                          macro (3:1) and the pixel of the pair (2:1), and
+                          rotates each lane's slot by its offset, inserting
+                          zeros
+kernel bank               two fakeram7_128x64, current and next layer, swapped
+                          at the start of a pass
+MAC lanes                 L lanes of 16 MACs (4 input x 4 output channels of
+                          one tap and one output slot)
+requantizer               ReLU, shift and saturate, then a result FIFO of
+                          four or more results
+sequencer                 row and column counters, frame edges, the 4-row
+                          ring and the stalls on bank conflicts
+========================= ====================================================
+
+A pixel takes 27 taps, each for 8/L slot groups, so 216/L cycles, 54 at
+L = 4. The tap is the outer loop, and the four lanes take the four slots of
+a group and share the tap's 16 weights. The weights change every two cycles,
+and the current kernel macro supplies one 64-bit word a cycle into a
+double-buffered weight register, which is exactly the two words of a tap.
+Each lane holds two accumulator sets and adds into one of them each cycle.
+
+For a neighbour (r+dr, c+dc) and lane slot s, the needed input slot is
+s' = s + dd + b(r, c) - b(r+dr, c+dc). All lanes read the same neighbour
+pixel, so the gather reads it once from all eight banks and each lane
+selects its slot, or zero when s' lies outside 0 to 7. The three taps with
+the same (dr, dc) use the same pixel.
+
+Writes of incoming pixels and reads and writes of base words take macro
+cycles from the gather only when they meet the macro being read. The clocks
+of macros that are neither read nor written in a cycle are gated by the
+SRAM wrappers.
+
+Top
+---
+
+The spine holds, from west to east, the cost input register and the strip
+distributor, the AHB-Lite slave with its registers and the two kernel
+macros at the centre, and the output merge, the soft-argmin and the output
+register at the east end. The kernel store broadcasts a layer's 54 words to
+all four tiles at once over the kernel bus.
+
+Clocks and resets
+-----------------
+
+=========== ====== ========== ==========================================
+Clock       Port   Period     Domain
+=========== ====== ========== ==========================================
+clk         clk    689.66 ps  tiles, spine, cost and output ports
+hclk        hclk   2857.2 ps  AHB-Lite slave and registers
+shift       both   10 ns      scan shift, both clocks from the tester
+=========== ====== ========== ==========================================
+
+clk and hclk are asynchronous. rst_n is asynchronous at its port. Two flops
+synchronize it in the clk domain, and the result is the synchronous reset of
+every core register; the tiles take it through a registered fan-out.
+hresetn is released synchronously to hclk, as AHB-Lite requires, so it is
+timed as an hclk input within the AHB budget and used directly as the
+synchronous reset of every fabric register. A synchronizer on it would keep
+the slave in reset for two cycles after the bus has left reset, and an AHB
+address phase cannot be refused.
+
+The domains exchange commands by four-phase handshakes, idle at 0. The
+source holds the data in registers without reset and raises a request only
+while its synchronized acknowledge is low; the destination acts once on
+each new request. A reset of either side therefore leaves no edge behind: a
+request may be lost, but never repeated or invented. The core's busy flag,
+its reset state and the held kernel set reach the fabric through
+synchronizers. Every crossing path is bounded by set_max_delay of one core
+period (689.66 ps) with the hold check removed, and so is rst_n.
+
+Modes and scan
+--------------
+
+The two modes are ``func`` and ``shift``. Scan is full, with mux-D scan
+flops (SDFH, which has only QN, so the chains invert). Chains never mix
+clk and hclk and never end on a synchronizer's first stage, and none is
+longer than about 1,000 flops. A tile has 8 chains; the top has 7 clk chains
+and 1 hclk chain of its own, and passes the tiles' 32 chains to its scan
+ports. Clock gates are ICG cells whose SE pin takes scan_en, and scan_en also
+forces every SRAM's chip enable and write enable off. The scan ports are
+declared in the RTL, with outputs tied low, and the flow stitches the chains.
+
+Cell list
+---------
+
+The yield-approved cells are derived at build time from the kit's Liberty
+files. The script drops every cell below unit drive, every combinational
+cell with more than four inputs, and every SLVT flop, latch and clock gate,
+and adds nothing. Synthesis, clock tree, repair, hold and ECO steps use only
+the approved list. Our own checks hold each final netlist to the list, to
+SLVT at 32% of instances or less, and to hold buffers under 7% of cell area,
+at each level.
+
+Timing budgets
+--------------
+
+At the slow corner the core period is 689.66 ps, less 20 ps of setup
+uncertainty, with 5% OCV on cells and nets. The SRAM views are typical only,
+so they are derated by 10%, and the 218 ps read access becomes 240 ps.
+
+The gather path runs in one cycle from the read-address register through
+the macro to the lane operand register:
+
+================================================ ====
+Gather path item                                  ps
+================================================ ====
+setup uncertainty                                 20
+SRAM read access, derated                         240
+macro pin to the far lane, up to 180 um            90
+macro select and pair select                       85
+slot rotation (9:1)                               100
+operand register setup and 5% derate               60
+total, before clock skew                          595
+================================================ ====
+
+That leaves about 75 ps. The macro clock pins hang on their own branch of
+the tree, about 50 ps ahead of the register tree at the slow corner (about
+27 ps at the fast corner). That costs the gather path 50 ps of its margin
+but covers most of the macros' 50 ps input hold, which would otherwise need
+about five buffers on each of the 74 inputs of every macro. We budget one
+hold buffer per macro input at the fast corner: 26 x 74 = 1,924 buffers a
+tile, about 1.5% of the tile's cell area.
+
+The accumulator is a registered sum of four products added into a 24-bit
+accumulator: a carry-save stage and one carry-propagate adder in one cycle.
+The largest sum, 108 x 128 x 128, fits in 22 signed bits.
+
+The cost and output ports are registered within a few microns of their
+pins, which leaves about 400 ps inside for each. The AHB ports have 1.4 ns
+outside and about 1.3 ns inside.
+
+Throughput
+----------
+
+Three passes of 1,024,000 pixels at 30 frames/s in 1.45 GHz leave 15.73 core
+cycles a pixel. Four tiles at L = 4 take 54/4 = 13.5 cycles, 14% faster. The
+bank conflicts, budgeted at 2%, bring that to about 13.8 cycles, which keeps
+12% in hand. L = 3 would take 18 cycles and L = 2 27, so only L = 4 meets
+the frame rate. The workload testbench measures the cycles a pixel over
+the steady rows of a full-width frame, input always offered and output
+always accepted.
+
+Floorplan
+---------
+
+The top is a 2x2 array of tiles around a horizontal spine. u_tile0 (strip 0)
+is north-west in orientation MX, u_tile1 south-west in R0, u_tile2 north-east
+in R180 and u_tile3 south-east in MY, so that every tile's port edge faces
+the spine. Data flows west to east along the spine: cost pins on the west
+edge at the spine, output pins on the east edge at the spine, AHB pins on the
+north edge at the channel, and scan pins on the south edge at the channel.
+Top signals route on M2 to M7, and M8 and M9 carry the power mesh.
+
+A tile is a 3:2 rectangle whose ports all lie on M5 on its long edge facing
+the spine. From the port edge inwards it has an interface band (pixel
+writer, kernel macros, weight registers, requantizer, result FIFO and
+sequencer), a row of 12 row-buffer macros, the gather and lane band with the
+MAC lanes at its centre, and a second row of 12 macros at the far edge. The
+macros of each row form facing pairs around a pin channel that opens into
+the gather band. The near row uses MY and R0 and the far row MX and R180, so
+that in both rows the read-data pins face the band.
+
+The outline follows from the cell area. The macros take
+24 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 17,576 um2. With A the synthesized
+cell area, the core must hold (A + 17,576) / 0.62 at the starting
+utilization of 62%. The height is a multiple of 8.64 um, the common multiple
+of the 0.27 um row and three 0.064 um M6 tracks, and the width is 1.5 times
+the height, rounded to the 0.048 um grid. The plan's estimate of 9,500 um2
+of cells gives 259.2 x 172.8 um.
+
+The spine is 64.8 um tall (2025 x 0.032 um) and the channel between the west
+and east tiles 10.824 um (451 x 0.024 um). A mirrored copy's M6 tracks land
+on the top's grid only if its origin is an odd multiple of 0.032 um away from
+the unmirrored copy's in y, and its M5 pins only if an odd multiple of
+0.024 um in x. These two figures give exactly that.
+
+Reserved tracks and buses across the spine
+------------------------------------------
+
+Every third M6 track is reserved across the whole tile for the top's spine
+and kernel buses; the tile's router and straps keep off them and the tile
+abstract leaves them open. At the middle of the spine the horizontal buses
+are the pixel buses of tiles 2 and 3 (2 x 266 wires), the result buses of
+tiles 0 and 1 (2 x 266), the kernel bus (71) and a few control wires, about
+1,150 in all. The spine itself offers about 1,800 M2, 1,350 M4 and 1,000 M6
+horizontal tracks, and the reserved M6 tracks over the tiles add about 900
+a tile row.
+
+Power and IR drop
+-----------------
+
+Each 256x64 macro counts 1.4 mW and each 128x64 macro 0.9 mW in the drop
+analysis, on top of the macro's own Liberty power, which is 1.345 pJ on each
+clock edge, 3.9 mW with the clock running at 1.45 GHz. Gating the clocks of
+idle macros therefore matters for power as well as for the analysis. A tile
+draws roughly 100 mW.
+
+The 3% static drop per rail is shared between the levels, because their
+drops add: 1.0% inside a tile, fed at its M6 pins, and 2.0% at the top, fed at
+the bumps. The top's drop analysis draws each tile's current from the tile's
+own signed-off workload run at the tile's M6 supply pins, so the top's mesh
+carries four tiles plus its own logic. M6's width table allows only
+minimum-width straps on the free tracks, so the tile's M6 straps are many and
+narrow and its wide straps are on M5. The tile's supply pins are short pieces
+of its M6 straps at the points where the top lands its M7 via stacks, no more
+than 10 um apart, so that the tile's own analysis includes the M6 straps
+between them. The top's sources are flip-chip bumps on a 50 um pitch per
+rail, VDD and VSS interleaved, with 16 um pads over M9.
+
+Sign-off setup
+--------------
+
+The two levels are signed off by signoff/cva_tile.toml and
+signoff/cva_top.toml, which include the specification's limits, with the
+designs in designs/cva_tile.json and designs/cva_top.json. The tile signs off
+first, and the top reads its LEF, GDS and Liberty for each corner. The SRAMs
+are fakeram_256x64 and fakeram7_128x64 from the kit's platform, behind our
+own wrappers. The kit ships no model for fakeram7_128x64, so we wrote one.
