@@ -122,7 +122,7 @@ module cva_tile
   logic               kernel_read;
   logic [KERN_ADDR_W-1:0] kernel_read_address;
   logic               weight_load;
-  logic [127:0]       weights;
+  logic [LANES*128-1:0] weights;
   logic [LANES*32-1:0] operands;
   logic               operand_valid;
   logic               operand_group;
@@ -303,7 +303,7 @@ module cva_tile
       .operand_valid (operand_valid),
       .operand_first (operand_first),
       .operand       (operands[32*l +: 32]),
-      .weights       (weights),
+      .weights       (weights[128*l +: 128]),
       .accumulators  (accumulators[CHANNELS*ACC_W*l +: CHANNELS*ACC_W])
     );
   end

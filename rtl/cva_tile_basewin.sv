@@ -228,16 +228,53 @@ module cva_tile_basewin
   descriptor_t descriptor_next;
   descriptor_t descriptor [9];
 
-  assign neighbour_base = window[select_row][select_column];
-  assign selected_column = column_info[select_column];
+  logic [7:0]  row_window [3];
+  logic [7:0]  selected_row_base;
+  logic        selected_row_zero;
+
+  // Selects over three entries; code 3 never occurs
+  always_comb begin
+    case (select_row)
+      2'd0: begin
+        row_window = window[0];
+        selected_row_base = row_base[0];
+        selected_row_zero = row_zero[0];
+      end
+      2'd1: begin
+        row_window = window[1];
+        selected_row_base = row_base[1];
+        selected_row_zero = row_zero[1];
+      end
+      default: begin
+        row_window = window[2];
+        selected_row_base = row_base[2];
+        selected_row_zero = row_zero[2];
+      end
+    endcase
+    case (select_column)
+      2'd0: begin
+        neighbour_base = row_window[0];
+        selected_column = column_info[0];
+      end
+      2'd1: begin
+        neighbour_base = row_window[1];
+        selected_column = column_info[1];
+      end
+      default: begin
+        neighbour_base = row_window[2];
+        selected_column = column_info[2];
+      end
+    endcase
+  end
+
   assign difference = {1'b0, window[1][1]} - {1'b0, neighbour_base};
   assign far = $signed(difference) > 9'sd8 || $signed(difference) < -9'sd8;
 
   always_ff @(posedge clk) begin
-    descriptor_next.address <= row_base[select_row] + {2'b00, selected_column.offset};
+    descriptor_next.address <= selected_row_base + {2'b00, selected_column.offset};
     descriptor_next.macro <= selected_column.macro;
     descriptor_next.pair <= selected_column.pair;
-    descriptor_next.zero <= row_zero[select_row] | far;
+    descriptor_next.zero <= selected_row_zero | far;
     descriptor_next.delta <= difference[4:0];
     if (descriptor_shift) begin
       for (int n = 0; n < 8; n++) begin

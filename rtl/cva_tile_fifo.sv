@@ -28,29 +28,33 @@ module cva_tile_fifo
   localparam int DEPTH = 4;
 
   logic [COST_W-1:0] entry [DEPTH];
-  logic [1:0]        write_pointer;
-  logic [1:0]        read_pointer;
-  logic [2:0]        count;
-  logic [2:0]        credit;
+  logic [2:0]        write_pointer;
+  logic [2:0]        read_pointer;
+  logic [2:0]        reserve_pointer;
   logic              push;
+  logic              stored;
   logic              pop;
 
+  // Pointers carry a wrap bit. Occupancy and credit are pointer differences,
+  // so res_ready, which arrives late from the top, steers only the read
+  // pointer, the port register's load and res_valid.
   assign push = write & write_group;
-  assign pop = (count != 3'd0) & (~res_valid | res_ready);
-  assign credit_available = credit != 3'd0;
-  assign drained = (credit == 3'(DEPTH)) & (~res_valid | res_ready);
+  assign stored = write_pointer != read_pointer;
+  assign pop = stored & (~res_valid | res_ready);
+  assign credit_available = reserve_pointer != {~read_pointer[2], read_pointer[1:0]};
+  assign drained = (reserve_pointer == read_pointer) & (~res_valid | res_ready);
 
   // Group 0 fills slots 0-3, group 1 slots 4-7 and the base
   always_ff @(posedge clk) begin
     if (write & ~write_group) begin
-      entry[write_pointer][127:0] <= write_data;
+      entry[write_pointer[1:0]][127:0] <= write_data;
     end
     if (write & write_group) begin
-      entry[write_pointer][255:128] <= write_data;
-      entry[write_pointer][COST_W-1:BASE_LSB] <= write_base;
+      entry[write_pointer[1:0]][255:128] <= write_data;
+      entry[write_pointer[1:0]][COST_W-1:BASE_LSB] <= write_base;
     end
     if (pop) begin
-      res_data <= entry[read_pointer];
+      res_data <= entry[read_pointer[1:0]];
     end
   end
 
@@ -58,19 +62,19 @@ module cva_tile_fifo
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
-      credit <= 3'(DEPTH);
+      reserve_pointer <= '0;
       res_valid <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (reserve) begin
+        reserve_pointer <= reserve_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
-      count <= count + {2'b00, push} - {2'b00, pop};
-      credit <= credit + {2'b00, pop} - {2'b00, reserve};
-      res_valid <= pop | (res_valid & ~res_ready);
+      res_valid <= stored | (res_valid & ~res_ready);
     end
   end
 

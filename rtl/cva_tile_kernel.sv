@@ -21,7 +21,9 @@ module cva_tile_kernel
 
   // Token with group 0 at the read data: its tap's weights become active
   input  logic                   weight_load,
-  output logic [127:0]           weights
+
+  // Active weights, one copy per lane at 128l
+  output logic [LANES*128-1:0]   weights
 );
 
   logic        current;
@@ -59,13 +61,16 @@ module cva_tile_kernel
     );
   end
 
-  // Word 2t+g of a tap lands in shadow g
+  // Word 2t+g of a tap lands in shadow g. The active weights are copied per
+  // lane so that each copy drives only its own lane's multipliers.
   always_ff @(posedge clk) begin
     if (read_returning) begin
       shadow[read_odd] <= read_data[current];
     end
     if (weight_load) begin
-      weights <= {shadow[1], shadow[0]};
+      for (int l = 0; l < LANES; l++) begin
+        weights[128*l +: 128] <= {shadow[1], shadow[0]};
+      end
     end
   end
 

@@ -100,6 +100,7 @@ module cva_tile_seq
   logic              token_ready;
   logic              issue;
   logic              prime;
+  logic              pixel_shift;
 
   // Token position
   assign tap_start = (tap_row == 2'd0) & (tap_column == 2'd0) & (tap_depth == 2'd0);
@@ -126,7 +127,7 @@ module cva_tile_seq
   assign pass_start = start & (state == IDLE);
   assign row_prepare = (state == WAIT) & rows_ready & base_idle;
   assign fetch_enable = (state == LOAD) | filling | running;
-  assign window_shift = (issue & pixel_last & ~last_pixel) | ((state == LOAD) & window_ready);
+  assign window_shift = pixel_shift | ((state == LOAD) & window_ready);
   assign descriptor_shift = (issue & neighbour_end) | (filling & (fill_count != 4'd0));
   assign result_base_load = issue & pixel_last;
   assign pixel_start = issue & pixel_first;
@@ -267,6 +268,17 @@ module cva_tile_seq
       shift <= '0;
     end else if (pass_start) begin
       shift <= start_shift;
+    end
+  end
+
+  // The window moves on one cycle after a pixel's last token, which keeps
+  // the issue decision off the window and word-queue enables. The descriptor
+  // made from the old window in that cycle is made again before it is used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pixel_shift <= 1'b0;
+    end else begin
+      pixel_shift <= issue & pixel_last & ~last_pixel;
     end
   end
 
