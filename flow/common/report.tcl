@@ -1,0 +1,107 @@
+# Timing, area and congestion of a saved stage at the slow corner
+
+source $::env(FLOW_DIR)/common/setup.tcl
+set stage $::env(STAGE)
+read_stage $stage
+
+estimate_parasitics -placement
+
+set report [open $results/reports/$stage.rpt w]
+proc out {text} {
+  puts $::report $text
+  puts $text
+}
+
+# Wire along a path
+# Sums the Manhattan distance from each driver pin to the load after it on
+# the data path, the least wire that the routed path can have.
+proc report_group {title path_ends} {
+  if {[llength $path_ends] == 0} {
+    out "$title: no path found"
+    return
+  }
+  set worst [lindex $path_ends 0]
+  set pins {}
+  foreach point [get_property $worst points] {
+    lappend pins [get_property $point pin]
+  }
+  set wire 0.0
+  set previous ""
+  foreach pin $pins {
+    if {$previous ne "" && [get_property $previous direction] eq "output"} {
+      set wire [expr {$wire + [distance $previous $pin]}]
+    }
+    set previous $pin
+  }
+  out [format "%s: slack %.1f ps, %s to %s, wire %.1f um, start to end %.1f um" \
+    $title [expr {1e12 * [$worst slack]}] \
+    [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]] \
+    $wire [distance [lindex $pins 0] [lindex $pins end]]]
+}
+
+proc distance {from to} {
+  lassign [sta::pin_location $from] x0 y0
+  lassign [sta::pin_location $to] x1 y1
+  return [expr {1e6 * (abs($x1 - $x0) + abs($y1 - $y0))}]
+}
+
+out "stage $stage, slow corner"
+out "wns [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
+out "tns [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps"
+
+# Named paths
+set row_buffers [get_cells -hier -filter "ref_name == $row_buffer_master"]
+if {[llength $row_buffers] > 0} {
+  report_group "gather" [find_timing_paths -path_delay max -from $row_buffers -group_path_count 1]
+  report_group "read address" [find_timing_paths -path_delay max \
+    -to [get_pins -of_objects $row_buffers -filter "direction == input"] -group_path_count 1]
+}
+set accumulators [get_cells -hier $accumulator_registers]
+if {[llength $accumulators] > 0} {
+  report_group "accumulator" [find_timing_paths -path_delay max -to $accumulators -group_path_count 1]
+} else {
+  out "accumulator: no register matches $accumulator_registers"
+}
+
+# Area and threshold mix
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+out [format "cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
+  $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100.0 * $slvt / max($cells, 1)}]]
+
+# Congestion estimate
+# Global routing in this session only; nothing is saved.
+global_route -allow_congestion -verbose -congestion_report_file $results/reports/${stage}_congestion.rpt
+
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {net fanout capacitance slew} > $results/reports/${stage}_paths.rpt
+if {[llength $row_buffers] > 0} {
+  report_checks -path_delay max -from $row_buffers -format full_clock_expanded \
+    -fields {net fanout capacitance slew} > $results/reports/${stage}_gather.rpt
+}
+if {[llength $accumulators] > 0} {
+  report_checks -path_delay max -to $accumulators -format full_clock_expanded \
+    -fields {net fanout capacitance slew} > $results/reports/${stage}_accumulator.rpt
+}

@@ -1,0 +1,74 @@
+# Scan stage: plain flops become mux-D scan flops
+
+source $::env(FLOW_DIR)/common/setup.tcl
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Scan twins
+# SDFH has only QN. A flop with Q (DFFHQx4) gets an inverter behind its scan
+# twin so that its loads keep their polarity.
+set twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set inverted 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master_name -> base vt]} {
+    continue
+  }
+  if {![dict exists $twins $base]} {
+    if {[string match DFF* $base]} {
+      lappend kept "$master_name [$inst getName]"
+    }
+    continue
+  }
+
+  # SLVT flops are not approved, so their twins come from LVT.
+  if {$vt eq "SL"} {
+    set vt L
+  }
+  set twin [$db findMaster [dict get $twins $base]_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set data_net [[$inst findITerm D] getNet]
+  if {$base eq "DFFHQx4"} {
+    set output_net [[$inst findITerm Q] getNet]
+  } else {
+    set output_net [[$inst findITerm QN] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set flop [odb::dbInst_create $block $twin $name]
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm D] connect $data_net
+  [$flop findITerm SE] connect $scan_enable
+  if {$base eq "DFFHQx4"} {
+    set inverted_net [odb::dbNet_create $block ${name}_qn]
+    [$flop findITerm QN] connect $inverted_net
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] ${name}_q]
+    [$inverter findITerm A] connect $inverted_net
+    [$inverter findITerm Y] connect $output_net
+    incr inverted
+  } elseif {$output_net ne "NULL"} {
+    [$flop findITerm QN] connect $output_net
+  }
+  incr swapped
+}
+
+global_connect
+puts "scan: $swapped flops swapped, $inverted with an inverter"
+foreach line $kept {
+  puts "scan: not swapped, no twin: $line"
+}
+
+report_design_area
+write_stage 2_scan

@@ -1,0 +1,59 @@
+# Tile floorplan, grid and scan settings
+
+# Outline
+set start_utilization 0.62
+set aspect_ratio 1.5
+set height_step 8.64
+set width_step 0.048
+set site asap7sc7p5t
+set row_height 0.27
+
+# Macros
+set row_buffer_master fakeram_256x64
+set kernel_master fakeram7_128x64
+set row_buffer_index {g_bank\[(\d+)\].*g_macro\[(\d+)\]}
+set banks 8
+set macros_per_bank 3
+set macro_halo 1.0
+set min_channel 8.0
+set interface_band 34.56
+set kernel_gap 4.32
+
+# Pins
+set pin_layer M5
+set pin_edge top
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set reserved_layer M6
+set reserved_stride 3
+
+# The reserved third of M6 is counted in its adjustment, on top of the
+# common quarter.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.5}
+
+# Power grid
+set tap_distance 25
+set m5_strap_width 0.216
+set m5_strap_pitch 8.64
+set m6_strap_pitch 1.92
+set supply_pin_pitch 8.64
+set supply_pin_length 0.544
+
+# Scan
+set scan_chains 8
+set scan_chain_limit 1000
+set scan_domains {clk 8}
+set scan_band 10.0
+set sync_first_stage first_stage
+set sync_second_stage second_stage
+
+# Placement
+set place_density 0.65
+set setup_margin 0.0
+
+# Reports
+set accumulator_registers {*u_lane.back*}
+set max_place_utilization 0.70
+set top_supply_layer M6
