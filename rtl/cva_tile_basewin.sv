@@ -72,15 +72,15 @@ module cva_tile_basewin
   end
 
   assign row_zero = {bottom_row, 1'b0, top_row};
-  assign base_banks = 4'(~row_zero[0]) << row_slot[0] |
-                      4'b0001 << row_slot[1] |
-                      4'(~row_zero[2]) << row_slot[2];
+  assign base_banks = (4'(~row_zero[0]) << row_slot[0]) |
+                      (4'b0001 << row_slot[1]) |
+                      (4'(~row_zero[2]) << row_slot[2]);
 
   // Fetch
   logic [5:0]  fetch_word;
   logic        fetch_arriving;
   logic        fetch_issued;
-  logic [1:0]  sent_macro;
+  logic [1:0]  issued_macro;
   logic [11:0] fetch_select [3];
   logic        head_valid;
   logic        tail_valid;
@@ -117,10 +117,10 @@ module cva_tile_basewin
   // Read data of each row's bank at the sent macro, one-hot over bank 0-3 x macro
   always_ff @(posedge clk) begin
     if (base_grant) begin
-      sent_macro <= base_macro;
+      issued_macro <= base_macro;
     end
     for (int k = 0; k < 3; k++) begin
-      fetch_select[k] <= 12'b1 << (4'd3 * {2'b00, row_slot[k]} + {2'b00, sent_macro});
+      fetch_select[k] <= 12'b1 << (4'd3 * {2'b00, row_slot[k]} + {2'b00, issued_macro});
     end
   end
 
