@@ -46,4 +46,6 @@ check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def
 	  $(addprefix --lef ,$(LAYOUT_LEFS_$*)) $<
 
 # Every stage's database stays for the next run and for inspection.
-.PRECIOUS: $(BUILD)/%.odb $(BUILD)/%.def
+LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 5_repair 6_detail_place 7_cts 8_route
+.SECONDARY: $(foreach level,cva_tile cva_top,$(foreach stage,$(LAYOUT_STAGES),\
+  $(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).def))

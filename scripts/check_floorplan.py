@@ -457,6 +457,29 @@ def check_chains(design, macros, settings):
                     first_stage, second_stage)):
                 fail(f"chain {chain}: {strip(flop)} is not followed by its own second stage")
         seen.update(flops)
+    # A tile's chains go straight from the top's ports to its own, through
+    # repair buffers only, after the top's chains
+    def buffered(net, forward):
+        nets, found = [net], set()
+        while nets:
+            net = nets.pop()
+            found.add(net)
+            for component, pin in design["nets"][net][0]:
+                if re.match(r"(BUF|INV|HB)", design["components"].get(component, ("",))[0]) and \
+                        pin == ("A" if forward else "Y"):
+                    following = pin_net.get((component, "Y" if forward else "A"))
+                    if following and following not in found:
+                        nets.append(following)
+        return {t for n in found for t in design["nets"][n][0]}
+
+    tiles = sorted(dict(zip(*[iter(tcl_list(settings.get("tile_orientations", "")))] * 2)))
+    for index, tile in enumerate(tiles):
+        for bit in range(int(settings.get("tile_chains", 0))):
+            port = len(expected) + index * int(settings["tile_chains"]) + bit
+            for direction in ("in", "out"):
+                net = pin_net.get(("PIN", f"scan_{direction}[{port}]"))
+                if net is None or (tile, f"scan_{direction}[{bit}]") not in buffered(net, direction == "in"):
+                    fail(f"scan_{direction}[{port}] does not reach {tile}/scan_{direction}[{bit}]")
     unchained = scan_flops - seen
     if unchained:
         fail(f"{len(unchained)} scan flops are on no chain, such as {strip(sorted(unchained)[0])}")
@@ -504,7 +527,7 @@ def main():
     if arguments.floorplan:
         start = read_def(arguments.floorplan)
         cells, blocks, utilization = check_utilization(start, macros, settings, "floorplan")
-        if utilization > float(settings["start_utilization"]) + 1e-3:
+        if "start_utilization" in settings and utilization > float(settings["start_utilization"]) + 1e-3:
             fail(f"starting utilization {100 * utilization:.1f}% is over "
                  f"{100 * float(settings['start_utilization']):.0f}%")
         if "aspect_ratio" in settings:

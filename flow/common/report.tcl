@@ -50,17 +50,17 @@ out "wns [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
 out "tns [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps"
 
 # Named paths
-set row_buffers [get_cells -hier -filter "ref_name == $row_buffer_master"]
-if {[llength $row_buffers] > 0} {
+set row_buffers {}
+set accumulators {}
+if {[info exists row_buffer_master]} {
+  set row_buffers [get_cells -hier -filter "ref_name == $row_buffer_master"]
   report_group "gather" [find_timing_paths -path_delay max -from $row_buffers -group_path_count 1]
   report_group "read address" [find_timing_paths -path_delay max \
     -to [get_pins -of_objects $row_buffers -filter "direction == input"] -group_path_count 1]
 }
-set accumulators [get_cells -hier $accumulator_registers]
-if {[llength $accumulators] > 0} {
+if {[info exists accumulator_registers]} {
+  set accumulators [get_cells -hier $accumulator_registers]
   report_group "accumulator" [find_timing_paths -path_delay max -to $accumulators -group_path_count 1]
-} else {
-  out "accumulator: no register matches $accumulator_registers"
 }
 
 # Area and threshold mix

@@ -45,9 +45,17 @@ foreach inst [$block getInsts] {
   } else {
     set output_net [[$inst findITerm QN] getNet]
   }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
   odb::dbInst_destroy $inst
 
+  # The twin joins the flop's fence, if it had one.
   set flop [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm D] connect $data_net
   [$flop findITerm SE] connect $scan_enable

@@ -53,6 +53,11 @@ set sync_second_stage second_stage
 set place_density 0.65
 set setup_margin 0.0
 
+# Clock tree and routing
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 0.0
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+
 # Reports
 set accumulator_registers {*u_lane.back*}
 set max_place_utilization 0.70

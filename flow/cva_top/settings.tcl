@@ -1,0 +1,57 @@
+# Top floorplan, grid and scan settings
+
+# Outline
+# The spine (2025 x 0.032 um) and the channel (451 x 0.024 um) are odd
+# multiples of the M6 and M5 pitches, which puts the mirrored tiles on the
+# top's tracks.
+set spine_height 64.8
+set channel_width 10.824
+set max_channel 12.0
+set site asap7sc7p5t
+set row_height 0.27
+
+# Tiles and macros
+set tile_master cva_tile
+set tile_orientations {u_tile0 MX u_tile1 R0 u_tile2 R180 u_tile3 MY}
+set kernel_master fakeram_256x64
+set kernel_channel 9.76
+set macro_halo 1.0
+set spine_fences {u_ahb_slave 30.0 10.0}
+
+# Pins
+set pin_sides {{cost_* left M4 spine} {clk left M4 spine} {rst_n left M4 spine} {out_* right M4 spine} {ahb_* top M5 channel} {hclk top M5 channel} {hresetn top M5 channel} {scan_* bottom M5 channel}}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set top_supply_layer M9
+
+# Power grid
+set tap_distance 25
+set m5_strap_width 0.216
+set m5_strap_pitch 8.64
+set m7_strap_width 0.544
+set m7_strap_pitch 8.64
+set m8_strap_width 1.6
+set m8_strap_pitch 10.8
+set m9_strap_width 1.6
+set m9_strap_pitch 12.8
+
+# Scan
+set scan_domains {clk 7 hclk 1}
+set scan_chain_limit 1000
+set tile_chains 8
+set scan_band 10.0
+set sync_first_stage first_stage
+set sync_second_stage second_stage
+
+# Placement
+set place_density 0.6
+set setup_margin 0.0
+
+# Clock tree and routing
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 0.0
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+set max_place_utilization 0.95
