@@ -175,6 +175,11 @@ frame's last pass has been taken at out_. CORE_RESET is 1 while the fabric
 sees the core in reset. HELD_SET names the set of the running frame and is
 valid while BUSY is 1. LOW_HELD is 1 while a kernel low word is held.
 
+CORE_RESET rises within four hclk cycles of the core entering reset. It is
+held in the core for 16 clk cycles after the core leaves reset, so that the
+fabric sees even the shortest reset, and falls within four hclk cycles after
+that.
+
 Kernel window
 -------------
 
@@ -202,11 +207,16 @@ AHB-Lite responses
 ------------------
 
 Transfers with htrans IDLE or BUSY, or without hsel, end OKAY with no wait
-state. Register reads and writes, and low-half kernel writes, end OKAY with
-no wait state. START and high-half kernel writes insert wait states
-(hreadyout low, hresp low) until the core has acted. ERROR is the usual
-two-cycle response: hreadyout low with hresp high, then hreadyout and hresp
-high. hrdata is zero except in the data phase of an OKAY read.
+state. Register reads and writes other than to CTRL, and low-half kernel
+writes, end OKAY with no wait state. A write to CTRL takes one wait state,
+because START is only known in the data phase and hreadyout comes from a
+register; it then ends OKAY (START clear), with ERROR, or, for a START that
+is taken, with further wait states until the core has captured the
+configuration. High-half kernel writes insert wait states (hreadyout low,
+hresp low) until the core has written the word. ERROR is the usual two-cycle
+response: hreadyout low with hresp high, then hreadyout and hresp high. Every
+other ERROR starts in the first cycle of the data phase. hrdata is zero
+except in the data phase of an OKAY read.
 
 Frame sequence
 --------------
@@ -259,7 +269,8 @@ write               word may or may not be    written; the AHB transfer is
 No transfer is ever performed twice, and no transfer is invented: the core
 acts only on a new request, and the request data is held in the fabric
 without reset. A kernel write that ends with ERROR can simply be repeated.
-An access that needs the core while CORE_RESET is 1 ends with ERROR at once.
+An access that needs the core while CORE_RESET is 1 ends with ERROR without
+waiting for the core.
 
 Tile ports
 ----------
