@@ -30,10 +30,14 @@ floorplan-top: $(BUILD)/cva_top/1_floorplan.png
 place-top: $(BUILD)/cva_top/reports/6_detail_place.rpt $(BUILD)/cva_top/6_detail_place.png
 place: place-tile place-top
 
-# Pictures
+# Pictures, at about six pixels a micron so that cells show
+LAYOUT_IMAGE_WIDTH_cva_tile := 1600
+LAYOUT_IMAGE_WIDTH_cva_top := 3200
+
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(LAYOUT_LEFS_$(patsubst %/,%,$(dir $*)))" \
-	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH_$(patsubst %/,%,$(dir $*))) \
+	QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/image.tcl > $(BUILD)/$*.image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*.image.log; exit 1; }
 

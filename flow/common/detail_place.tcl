@@ -10,3 +10,4 @@ check_placement -verbose
 
 report_design_area
 write_stage 6_detail_place
+write_verilog $results/6_detail_place.v

@@ -10,7 +10,7 @@ foreach lef [concat $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_128x
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1600 \
+save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
