@@ -1,0 +1,86 @@
+# cva_top, scan shift mode (times in ps, loads in fF)
+
+# Clocks
+# The tester drives both clock ports at 100 MHz.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 80 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Mode
+# Shift mode holds scan_en high: the scan muxes pass SI, every clock gate is
+# open and every SRAM enable is off.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays get 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# clk: scan chains
+# The tester takes 40% of the shift period on each side. Chain 7 holds the
+# hclk registers.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  if {$chain != 7} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core -max 4000 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# clk: cost input and result output, with their functional budgets
+set cost_inputs [get_ports {cost_valid cost_data[*] out_ready}]
+set result_outputs [get_ports {cost_ready out_valid out_data[*]}]
+set_input_delay {*}$core -max 255 $cost_inputs
+set_input_delay {*}$core -min 0 $cost_inputs
+set_output_delay {*}$core -max 275 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+
+# hclk: scan chain 7
+set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+
+# hclk: AHB-Lite slave, with its functional budgets
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric -max 1400 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1400 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Crossings between clk and hclk
+# No chain mixes the two clocks, so the functional crossings are the only
+# paths between them. They keep their functional bound of one core period, and
+# hold has no meaning between clocks that the tester may skew.
+set_max_delay 689.66 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 689.66 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Asynchronous core reset
+# rst_n reaches only the first stage of its two-flop synchronizer. It keeps its
+# functional bound of one core period, and has no hold check because its edges
+# come at any time.
+set_max_delay 689.66 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
