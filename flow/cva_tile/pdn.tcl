@@ -39,29 +39,47 @@ if {$group_pitch % ($reserved_stride * $m6_pitch) != 0} {
   error "pdn: M6 strap pitch $m6_strap_pitch um is not a whole number of reserved-track groups"
 }
 
-set strap_rows [dict create VDD {} VSS {}]
-for {set y [expr {$m6_origin + $m6_pitch}]} {$y + $m6_pitch < [$die yMax]} {incr y $group_pitch} {
-  dict lappend strap_rows VDD $y
-  dict lappend strap_rows VSS [expr {$y + $m6_pitch}]
-}
-
+# M5 straps of each net
+set m5_straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set m5_straps {}
-  foreach swire [$net getSWires] {
+  foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
-        lappend m5_straps $box
+        dict lappend m5_straps $net_name $box
       }
     }
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach y [dict get $strap_rows $net_name] {
+}
+
+proc crossings {straps y half} {
+  set found {}
+  foreach strap $straps {
+    if {[$strap yMin] <= $y - $half && [$strap yMax] >= $y + $half} {
+      lappend found [expr {([$strap xMin] + [$strap xMax]) / 2}]
+    }
+  }
+  return $found
+}
+
+# Rows of M6 straps; a row that meets no M5 strap of its net, as at the die
+# edges outside the core, is left out.
+set strap_rows [dict create VDD {} VSS {}]
+for {set y [expr {$m6_origin + $m6_pitch}]} {$y + $m6_pitch < [$die yMax]} {incr y $group_pitch} {
+  set power_vias [crossings [dict get $m5_straps VDD] $y $m6_half]
+  set ground_vias [crossings [dict get $m5_straps VSS] [expr {$y + $m6_pitch}] $m6_half]
+  if {[llength $power_vias] > 0 && [llength $ground_vias] > 0} {
+    dict lappend strap_rows VDD [list $y $power_vias]
+    dict lappend strap_rows VSS [list [expr {$y + $m6_pitch}] $ground_vias]
+  }
+}
+
+foreach net_name {VDD VSS} {
+  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  foreach row [dict get $strap_rows $net_name] {
+    lassign $row y vias
     odb::dbSBox_create $swire $m6 [$die xMin] [expr {$y - $m6_half}] [$die xMax] [expr {$y + $m6_half}] STRIPE
-    foreach strap $m5_straps {
-      if {[$strap yMin] <= $y - $m6_half && [$strap yMax] >= $y + $m6_half} {
-        odb::dbSBox_create $swire $via56 [expr {([$strap xMin] + [$strap xMax]) / 2}] $y STRIPE
-      }
+    foreach x $vias {
+      odb::dbSBox_create $swire $via56 $x $y STRIPE
     }
   }
 }
@@ -87,7 +105,8 @@ foreach net_name {VDD VSS} shift [list 0 [expr {$pin_pitch / 2}]] {
   $bterm setIoType INOUT
   $bterm setSpecial
   set first [expr {$middle + $shift - (($middle + $shift - [$die xMin] - $half_length) / $pin_pitch) * $pin_pitch}]
-  foreach y [dict get $strap_rows $net_name] {
+  foreach row [dict get $strap_rows $net_name] {
+    set y [lindex $row 0]
     for {set x $first} {$x + $half_length <= [$die xMax]} {incr x $pin_pitch} {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $m6 [expr {$x - $half_length}] [expr {$y - $m6_half}] \

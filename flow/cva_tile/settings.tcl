@@ -34,9 +34,12 @@ set reserved_stride 3
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.5}
 
 # Power grid
+# The rails between M5 straps carry most of the drop in the dense gather
+# band: a strap of each net every 2.88 um gave 1.3% at the slow corner by the
+# placement estimate, against 4.6% every 8.64 um.
 set tap_distance 25
-set m5_strap_width 0.216
-set m5_strap_pitch 8.64
+set m5_strap_width 0.12
+set m5_strap_pitch 2.88
 set m6_strap_pitch 1.92
 set supply_pin_pitch 8.64
 set supply_pin_length 0.544
@@ -50,7 +53,9 @@ set sync_first_stage first_stage
 set sync_second_stage second_stage
 
 # Placement
-set place_density 0.65
+# A lower target spreads the lane logic over the gather band, for the grid's
+# sake as much as for routing.
+set place_density 0.5
 set setup_margin 0.0
 
 # Clock tree and routing
