@@ -62,6 +62,10 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Paths between registers get 5% on top of the sign-off derate, to leave room
+# for what placement and routing lose (about 2% more cell area on the tile).
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -stages $out/eq/stages
 
 # Results
