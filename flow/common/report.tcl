@@ -90,8 +90,24 @@ out [format "cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f
   [expr {100.0 * $slvt / max($cells, 1)}]]
 
 # Congestion estimate
-# Global routing in this session only; nothing is saved.
-global_route -allow_congestion -verbose -congestion_report_file $results/reports/${stage}_congestion.rpt
+# Global routing in this session only; nothing is saved. The router lists
+# every gcell edge over its adjusted capacity in the congestion file.
+set congestion_file $results/reports/${stage}_congestion.rpt
+file delete $congestion_file
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+set edges 0
+set tracks 0
+if {[file exists $congestion_file]} {
+  set handle [open $congestion_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
+      incr edges
+      incr tracks $excess
+    }
+  }
+  close $handle
+}
+out "global route: $edges congested spots, $tracks tracks over the adjusted capacity"
 
 close $report
 
