@@ -13,18 +13,19 @@ BLACKBOXES_cva_tile :=
 BLACKBOXES_cva_top := cva_tile
 
 # Synthesis of one level: netlist, log, reports and the reference for eqcheck.
-# A netlist is only left in place when the run ends well.
+# Each run builds in a folder of its own and renames it at the end, so that a
+# second make in the same tree never reads a half-written netlist.
 define synth_rules
 $(SYNTH_DIR)/$(1)/$(1).v: $(RTL_FILES) constraints/$(1).func.sdc cells/approved.txt cells/macros.txt tools/synth.tcl
-	rm -rf $(SYNTH_DIR)/$(1)
-	mkdir -p $(SYNTH_DIR)/$(1)
-	LEVEL=$(1) SYNTH_DIR=$(SYNTH_DIR)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	set -e; work=$(SYNTH_DIR)/$(1).run$$$$$$$$; rm -rf $$$$work; mkdir -p $$$$work; \
+	LEVEL=$(1) SYNTH_DIR=$$$$work PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	APPROVED_CELLS=cells/approved.txt APPROVED_MACROS=cells/macros.txt \
 	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES_$(1))" SDC_FILE=constraints/$(1).func.sdc \
-	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; rm -f $$@; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/$(1)/synth.log
-	test -s $$@
+	$(GATESYN) tools/synth.tcl > $$$$work/synth.log 2>&1 \
+	  || { tail -20 $$$$work/synth.log; rm -rf $$$$work; exit 1; }; \
+	grep -h "FLOW-040\|PROOF-001" $$$$work/synth.log; \
+	test -s $$$$work/$(1).v; \
+	rm -rf $(SYNTH_DIR)/$(1); mv -T $$$$work $(SYNTH_DIR)/$(1)
 
 $(SYNTH_DIR)/$(1)/eq/pass: $(SYNTH_DIR)/$(1)/$(1).v tools/eq_$(1).yaml
 	rm -f $$@
