@@ -34,7 +34,7 @@ eq-top: $(SYNTH_DIR)/cva_top/eq/pass
 
 # Python tests
 test:
-	$(PYTHON) -m unittest discover -s tests -t . -v
+	$(PYTHON) -m unittest discover -s tests -v
 
 # Continuous integration; other makefiles add their own prerequisites
 ci: test check-cells eq-tile eq-top
