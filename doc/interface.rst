@@ -35,14 +35,14 @@ ahb_hreadyout  out  1     hclk     this slave's transfer complete
 ahb_hresp      out  1     hclk     ERROR response
 ahb_hrdata     out  32    hclk     read data
 scan_en        in   1     shift    scan shift enable
-scan_in        in   40    shift    chain inputs
-scan_out       out  40    shift    chain outputs
+scan_in        in   44    shift    chain inputs
+scan_out       out  44    shift    chain outputs
 ============== ==== ===== ======== ================================================
 
 Every output is driven from a register. The scan ports are declared in the
 RTL, where scan_out is tied low and scan_en only holds the SRAM enables off
-and opens the clock gates. Chains 0 to 6 hold the top's clk registers, chain 7
-its hclk registers, and chains 8k+8 to 8k+15 are those of tile k.
+and opens the clock gates. Chains 0 to 10 hold the top's clk registers,
+chain 11 its hclk registers, and chains 8k+12 to 8k+19 are those of tile k.
 
 Words
 -----

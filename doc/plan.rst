@@ -149,9 +149,9 @@ Modes and scan
 The two modes are ``func`` and ``shift``. Scan is full, with mux-D scan
 flops (SDFH, which has only QN, so the chains invert). Chains never mix
 clk and hclk and never end on a synchronizer's first stage, and none is
-longer than about 1,000 flops. A tile has 8 chains; the top has 7 clk chains
-and 1 hclk chain of its own, and passes the tiles' 32 chains to its scan
-ports. Clock gates are ICG cells whose SE pin takes scan_en, and scan_en also
+longer than about 1,000 flops. A tile has 8 chains; the top has 11 clk
+chains and 1 hclk chain of its own, and passes the tiles' 32 chains to its
+scan ports. Clock gates are ICG cells whose SE pin takes scan_en, and scan_en also
 forces every SRAM's chip enable and write enable off. The scan ports are
 declared in the RTL, with outputs tied low, and the flow stitches the chains.
 

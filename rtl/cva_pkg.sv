@@ -35,7 +35,7 @@ package cva_pkg;
 
   // Scan chains
   localparam int TILE_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 12;
   localparam int SCAN_PORTS = TOP_CHAINS + STRIPS * TILE_CHAINS;
 
 endpackage

@@ -333,8 +333,8 @@ module cva_top
     .res_data   (res_data[0]),
     .res_ready  (res_ready[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8])
+    .scan_in    (scan_in[TOP_CHAINS +: TILE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS +: TILE_CHAINS])
   );
 
   cva_pipe_stage #(
@@ -388,8 +388,8 @@ module cva_top
     .res_data   (res_data[1]),
     .res_ready  (res_ready[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (scan_in[TOP_CHAINS+TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS+TILE_CHAINS +: TILE_CHAINS])
   );
 
   cva_pipe_stage #(
@@ -443,8 +443,8 @@ module cva_top
     .res_data   (res_data[2]),
     .res_ready  (res_ready[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (scan_in[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS])
   );
 
   cva_pipe_stage #(
@@ -498,8 +498,8 @@ module cva_top
     .res_data   (res_data[3]),
     .res_ready  (res_ready[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:32]),
-    .scan_out   (scan_out[39:32])
+    .scan_in    (scan_in[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS])
   );
 
   cva_pipe_stage #(

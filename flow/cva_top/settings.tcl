@@ -39,7 +39,7 @@ set m9_strap_width 1.6
 set m9_strap_pitch 12.8
 
 # Scan
-set scan_domains {clk 7 hclk 1}
+set scan_domains {clk 11 hclk 1}
 set scan_chain_limit 1000
 set tile_chains 8
 set scan_band 10.0
