@@ -46,11 +46,12 @@ set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # clk: scan chains
 # scan_en holds the chains still, so these budgets only keep the first and
-# last flop of each chain timed. Chain 7 holds the hclk registers.
+# last flop of each chain timed. Chain 11 holds the hclk registers.
+set fabric_chain 11
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 40} {incr chain} {
-  if {$chain != 7} {
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  if {$chain != $fabric_chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
@@ -69,11 +70,11 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1400 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# hclk: scan chain 7
-set_input_delay {*}$fabric -max 100 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 100 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+# hclk: scan chain 11
+set_input_delay {*}$fabric -max 100 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max 100 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # Crossings between clk and hclk
 # Every crossing is a four-phase handshake whose request and acknowledge pass

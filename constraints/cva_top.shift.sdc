@@ -32,12 +32,13 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # clk: scan chains
-# The tester takes 40% of the shift period on each side. Chain 7 holds the
+# The tester takes 40% of the shift period on each side. Chain 11 holds the
 # hclk registers.
+set fabric_chain 11
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 40} {incr chain} {
-  if {$chain != 7} {
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  if {$chain != $fabric_chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
@@ -55,11 +56,11 @@ set_input_delay {*}$core -min 0 $cost_inputs
 set_output_delay {*}$core -max 275 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
-# hclk: scan chain 7
-set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+# hclk: scan chain 11
+set_input_delay {*}$fabric -max 4000 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max 4000 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # hclk: AHB-Lite slave, with its functional budgets
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
