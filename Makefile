@@ -15,6 +15,7 @@ all: synth-tile synth-top check-cells
 -include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include $(wildcard mk/*.mk)
 
 # Cell list
 cells:
