@@ -1,10 +1,24 @@
 # Timing, area and congestion of a saved stage at the slow corner
 
-source $::env(FLOW_DIR)/common/setup.tcl
 set stage $::env(STAGE)
+set built_tree [expr {[scan $stage %d] >= 7}]
+set routed [expr {[scan $stage %d] >= 8}]
+if {$built_tree} {
+  set corners {slow typical fast}
+  set ::clock_tree_built 1
+}
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/clock.tcl
 read_stage $stage
 
-estimate_parasitics -placement
+# Parasitics
+# Routed stages are extracted, earlier ones estimated from the placement.
+if {$routed} {
+  read_routed_parasitics $stage
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set report [open $results/reports/$stage.rpt w]
 proc out {text} {
@@ -45,9 +59,18 @@ proc distance {from to} {
   return [expr {1e6 * (abs($x1 - $x0) + abs($y1 - $y0))}]
 }
 
-out "stage $stage, slow corner"
-out "wns [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
-out "tns [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps"
+out "stage $stage, corners $corners"
+foreach corner $corners {
+  foreach {check side} {setup -max hold -min} {
+    out [format "%s %s: wns %.1f ps, tns %.1f ps" $corner $check \
+      [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
+  }
+}
+if {$built_tree} {
+  foreach line [report_clock_arrivals] {
+    out $line
+  }
+}
 
 # Named paths
 set row_buffers {}
@@ -66,6 +89,8 @@ if {[info exists accumulator_registers]} {
 # Area and threshold mix
 set cells 0
 set slvt 0
+set hold_buffers 0
+set hold_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 set block [ord::get_db_block]
@@ -81,6 +106,10 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + $area}]
+    }
   }
 }
 set core [$block getCoreArea]
@@ -88,26 +117,48 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 out [format "cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
   $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
   [expr {100.0 * $slvt / max($cells, 1)}]]
+out [format "hold buffers %d, %.1f um2, %.2f%% of cell area" \
+  $hold_buffers $hold_area [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]]
 
-# Congestion estimate
-# Global routing in this session only; nothing is saved. The router lists
-# every gcell edge over its adjusted capacity in the congestion file.
-set congestion_file $results/reports/${stage}_congestion.rpt
-file delete $congestion_file
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
-set edges 0
-set tracks 0
-if {[file exists $congestion_file]} {
-  set handle [open $congestion_file]
+# Congestion
+# A routed stage gives the global router's last congestion file and the
+# markers of the detailed router's own check. Earlier stages are routed
+# globally in this session only, and nothing is saved. The router lists every
+# gcell edge over its adjusted capacity in the congestion file.
+proc count_congestion {file} {
+  set edges 0
+  set tracks 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> excess]} {
+        incr edges
+        incr tracks $excess
+      }
+    }
+    close $handle
+  }
+  return "$edges congested spots, $tracks tracks over the adjusted capacity"
+}
+
+if {$routed} {
+  set route_stage [expr {[file exists $results/reports/${stage}_drc.rpt] ? $stage : "8_route"}]
+  out "global route: [count_congestion $results/reports/${route_stage}_congestion.rpt]"
+  set markers 0
+  set handle [open $results/reports/${route_stage}_drc.rpt]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {congestion:(\d+)} $line -> excess]} {
-      incr edges
-      incr tracks $excess
+    if {[string match "violation type:*" $line]} {
+      incr markers
     }
   }
   close $handle
+  out "detailed route: $markers markers"
+} else {
+  set congestion_file $results/reports/${stage}_congestion.rpt
+  file delete $congestion_file
+  global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+  out "global route: [count_congestion $congestion_file]"
 }
-out "global route: $edges congested spots, $tracks tracks over the adjusted capacity"
 
 close $report
 

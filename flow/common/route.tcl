@@ -1,20 +1,42 @@
 # Routing stage
 
+set corners {slow typical fast}
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
 read_stage 7_cts
-set_propagated_clock [all_clocks]
 
+# Global route
+# The run stops here if overflow is left, since detailed routing would not
+# clear it.
 global_route -congestion_iterations 50 -congestion_report_file $results/reports/8_route_congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+estimate_parasitics -global_routing
 
+# Timing gate
+# Detailed routing starts only with setup and hold nearly met; what is left
+# goes to the ECO stage.
+foreach side {-max -min} {
+  set slack [worst_slack $side]
+  puts [format "global route: worst %s slack %.1f ps" [string range $side 1 end] $slack]
+  if {$slack < -$route_slack_limit} {
+    error "route: worst [string range $side 1 end] slack $slack ps is beyond $route_slack_limit ps, so detailed routing is not started"
+  }
+}
+
+# Detailed route
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $results/reports/8_route_drc.rpt
+
+# Fill
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -11,7 +11,7 @@ source $flow_dir/$level/settings.tcl
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
-# Libraries at the slow corner
+# Physical views
 set kit_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend kit_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -20,21 +20,44 @@ foreach macro {fakeram_256x64 fakeram7_128x64} {
   lappend kit_lefs $platform/lef/$macro.lef
 }
 
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend slow_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
-  }
+# Libraries
+# Placement works at the slow corner alone. A stage that sets corners to
+# {slow typical fast} before this file loads all three, each with the SRAM
+# views, which are typical only and serve every corner.
+if {![info exists corners]} {
+  set corners {slow}
 }
-foreach macro {fakeram_256x64 fakeram7_128x64} {
-  lappend slow_libs $platform/lib/NLDM/$macro.lib
+set corner_files {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-foreach lib $::env(EXTRA_LIBS) {
-  read_liberty $lib
+foreach corner $corners {
+  set libs {}
+  set tag [dict get $corner_files $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram7_128x64} {
+    lappend libs $platform/lib/NLDM/$macro.lib
+  }
+
+  # Block views carry their corner in the file name.
+  foreach lib $::env(EXTRA_LIBS) {
+    if {[string match *_$corner.lib $lib]} {
+      lappend libs $lib
+    }
+  }
+
+  foreach lib $libs {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 proc read_netlist {} {
@@ -56,13 +79,28 @@ proc read_stage {name} {
   }
 }
 
+# Extraction of a routed stage, kept as its SPEF and read back for every
+# corner, since the kit has one set of extraction rules.
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/$name.spef
+  }
+}
+
 proc write_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
 
+# Behind the tree the constraints take the port budgets from the registers'
+# mean clock arrival, and the clocks are propagated.
 proc finish_load {} {
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   restrict_masters
 }

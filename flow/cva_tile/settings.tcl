@@ -15,7 +15,10 @@ set row_buffer_index {g_bank\[(\d+)\].*g_macro\[(\d+)\]}
 set banks 8
 set macros_per_bank 3
 set macro_halo 1.0
-set min_channel 8.0
+# The pin channels carry the macro pins out on M4 and down to the gather band
+# on M3 and M5, and M5 also runs over the macros, so a channel of about 5 um
+# is enough.
+set min_channel 5.0
 set interface_band 34.56
 set kernel_gap 4.32
 
@@ -58,10 +61,33 @@ set sync_second_stage second_stage
 set place_density 0.5
 set setup_margin 0.0
 
-# Clock tree and routing
+# Clock tree
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin 0.0
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+set max_clock_skew 30.0
+# Hold is repaired 6 ps further than the top needs, because flat timing
+# reads hold inside a block a few ps worse than the block alone.
+set hold_margin 10.0
+
+# The SRAM clock gates hang on a branch of their own that reaches the macros
+# about 50 ps ahead of the registers at the slow corner, for the macros' input
+# hold. One buffer drives the gates within each span (x, y in um), and the
+# root cell is picked from the list for the lead.
+set macro_root_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_group_cell BUFx12_ASAP7_75t_L
+set macro_gate_cell ICGx4_ASAP7_75t_L
+set macro_branch_span {80 60}
+set macro_clock_lead 50.0
+set macro_clock_tolerance 4.0
+
+# The ECO on the routed database repairs only what misses this hold margin.
+# New nets there have no extracted wire, so a wider margin brings long chains
+# of hold buffers.
+set eco_hold_margin 6.0
+
+# Routing
+# Detailed routing waits for setup and hold within this many ps.
+set route_slack_limit 20.0
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Reports
 set accumulator_registers {*u_lane.back*}
