@@ -11,24 +11,56 @@ LAYOUT_NETLIST_cva_top ?= $(SYNTH_DIR)/cva_top/cva_top.v
 LAYOUT_SDC_cva_tile := constraints/cva_tile.func.sdc
 LAYOUT_SDC_cva_top := constraints/cva_top.func.sdc
 
-# The top reads the tile as a block, from the views of its placed layout.
-TILE_VIEWS := $(BUILD)/cva_tile/abstract
+# The top reads the tile as a block, from the views of its routed layout.
+TILE_VIEWS := $(BUILD)/cva_tile/views
 LAYOUT_LEFS_cva_top := $(TILE_VIEWS)/cva_tile.lef
-LAYOUT_LIBS_cva_top := $(TILE_VIEWS)/cva_tile_slow.lib
+LAYOUT_LIBS_cva_top := $(addprefix $(TILE_VIEWS)/cva_tile_,slow.lib typical.lib fast.lib)
+LAYOUT_GDS_cva_top := $(TILE_VIEWS)/cva_tile.gds
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow \
   RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC_FILE=$(LAYOUT_SDC_$(1)) \
   APPROVED_CELLS=cells/approved.txt EXTRA_LEFS="$(LAYOUT_LEFS_$(1))" EXTRA_LIBS="$(LAYOUT_LIBS_$(1))" \
   THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan-tile place-tile views-tile floorplan-top place-top place check-floorplan
+# Hand-off views: GDS, LEF, netlist, SPEF and constraints, and Liberty of
+# each corner
+level_views = $(addprefix $(BUILD)/$(1)/views/,abstract.done slow.done typical.done fast.done $(1).gds)
+
+.PHONY: floorplan-tile place-tile route-tile views-tile floorplan-top place-top route-top views-top \
+  place route views check-floorplan
 
 floorplan-tile: $(BUILD)/cva_tile/1_floorplan.png
 place-tile: $(BUILD)/cva_tile/reports/6_detail_place.rpt $(BUILD)/cva_tile/6_detail_place.png
-views-tile: $(TILE_VIEWS)/cva_tile.lef $(TILE_VIEWS)/cva_tile_slow.lib
+route-tile: $(foreach stage,7_cts 8_route 9_eco,$(BUILD)/cva_tile/reports/$(stage).rpt) $(BUILD)/cva_tile/9_eco.png
+views-tile: $(call level_views,cva_tile)
 floorplan-top: $(BUILD)/cva_top/1_floorplan.png
 place-top: $(BUILD)/cva_top/reports/6_detail_place.rpt $(BUILD)/cva_top/6_detail_place.png
+route-top: $(foreach stage,7_cts 8_route 9_eco,$(BUILD)/cva_top/reports/$(stage).rpt) $(BUILD)/cva_top/9_eco.png
+views-top: $(call level_views,cva_top)
 place: place-tile place-top
+route: route-tile route-top
+views: views-tile views-top
+
+$(TILE_VIEWS)/cva_tile.lef: $(BUILD)/cva_tile/views/abstract.done ;
+$(TILE_VIEWS)/cva_tile_%.lib: $(BUILD)/cva_tile/views/%.done ;
+
+# GDS of the routed level, merged by KLayout with the kit's layer map. The
+# SRAM macros have no layout in the kit.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds_rule
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/9_eco.def scripts/gds_merge.py $(LAYOUT_GDS_$(1))
+	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS) $(LAYOUT_LEFS_$(1))) $(addprefix --gds ,$(KIT_GDS) $(LAYOUT_GDS_$(1))) \
+	  --allow-empty 'fakeram.*' --top $(1) $$< $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,cva_tile cva_top,$(eval $(call gds_rule,$(level))))
 
 # Pictures, at about six pixels a micron so that cells show
 LAYOUT_IMAGE_WIDTH_cva_tile := 1600
@@ -50,6 +82,6 @@ check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def
 	  $(addprefix --lef ,$(LAYOUT_LEFS_$*)) $<
 
 # Every stage's database stays for the next run and for inspection.
-LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 5_repair 6_detail_place 7_cts 8_route
+LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 5_repair 6_detail_place 7_cts 8_route 9_eco
 .SECONDARY: $(foreach level,cva_tile cva_top,$(foreach stage,$(LAYOUT_STAGES),\
   $(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).def))

@@ -84,6 +84,10 @@ proc read_stage {name} {
 proc read_routed_parasitics {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::results/$name.spef
+  if {[llength $::corners] == 1} {
+    read_spef $::results/$name.spef
+    return
+  }
   foreach corner $::corners {
     read_spef -corner $corner $::results/$name.spef
   }

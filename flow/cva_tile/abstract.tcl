@@ -1,15 +1,9 @@
-# Tile views for the top: abstract LEF and slow-corner timing model
-
-source $::env(FLOW_DIR)/common/setup.tcl
-set stage $::env(STAGE)
-read_stage $stage
+# Tile abstract: M5 signal pins, M6 supply pins and open reserved M6 tracks
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
-set abstract_dir $results/abstract
-file mkdir $abstract_dir
 
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
@@ -19,15 +13,8 @@ proc rect {x1 y1 x2 y2} {
   return "      RECT [um $x1] [um $y1] [um $x2] [um $y2] ;"
 }
 
-# Timing model
-# The driving cells of the constraints would be counted into every arc of the
-# model, so the inputs are made ideal first.
-estimate_parasitics -placement
-set_drive 0 [all_inputs]
-write_timing_model -library_name ${level}_slow -cell_name $level $abstract_dir/${level}_slow.lib
-
 # Pins
-set lef [open $abstract_dir/$level.lef w]
+set lef [open $views/$level.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO $level\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $level 0 0 ;"
 puts $lef "  SIZE [um [$die dx]] BY [um [$die dy]] ;\n  SYMMETRY X Y ;"
@@ -128,4 +115,4 @@ for {set reserved $origin} {$reserved < [$die yMax]} {incr reserved [expr {$rese
 }
 puts $lef "  END\nEND $level\n\nEND LIBRARY"
 close $lef
-puts "abstract: $abstract_dir/$level.lef, $abstract_dir/${level}_slow.lib"
+puts "abstract: $views/$level.lef"
