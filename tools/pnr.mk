@@ -4,11 +4,11 @@
 
 LAYPNR ?= laypnr
 
-# $(1) level, $(2) script under flow/, $(3) extra environment
+# $(1) level, $(2) script under flow/, $(3) extra environment, $(4) log name
+layout_log = $(BUILD)/$(1)/logs/$(or $(4),$(notdir $(basename $(2)))).log
 layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
-  $(call layout_env,$(1)) $(3) $(LAYPNR) -exit flow/$(2) \
-  > $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log 2>&1 \
-  || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log; exit 1; }
+  $(call layout_env,$(1)) $(3) $(LAYPNR) -exit flow/$(2) > $(call layout_log,$(1),$(2),,$(4)) 2>&1 \
+  || { tail -30 $(call layout_log,$(1),$(2),,$(4)); exit 1; }
 
 .SECONDEXPANSION:
 
@@ -32,15 +32,34 @@ $(BUILD)/%/6_detail_place.odb $(BUILD)/%/6_detail_place.def: $(BUILD)/%/5_repair
 	$(call layout_stage,$*,common/detail_place.tcl)
 
 $(BUILD)/%/reports/6_detail_place.rpt: $(BUILD)/%/6_detail_place.odb flow/common/report.tcl
-	$(call layout_stage,$*,common/report.tcl,STAGE=6_detail_place)
+	$(call layout_stage,$*,common/report.tcl,STAGE=6_detail_place,report_6_detail_place)
 
-$(BUILD)/cva_tile/abstract/cva_tile.lef $(BUILD)/cva_tile/abstract/cva_tile_slow.lib: \
-    $(BUILD)/cva_tile/6_detail_place.odb flow/cva_tile/abstract.tcl
-	$(call layout_stage,cva_tile,cva_tile/abstract.tcl,STAGE=6_detail_place)
-
-# Clock tree and routing, not yet part of the default targets
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail_place.odb flow/common/cts.tcl
+# Clock tree, routing and ECO
+$(BUILD)/%/7_cts.odb $(BUILD)/%/7_cts.def: $(BUILD)/%/6_detail_place.odb flow/common/cts.tcl flow/common/clock.tcl
 	$(call layout_stage,$*,common/cts.tcl)
 
-$(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/common/route.tcl
+$(BUILD)/%/8_route.odb $(BUILD)/%/8_route.def: $(BUILD)/%/7_cts.odb flow/common/route.tcl
 	$(call layout_stage,$*,common/route.tcl)
+
+$(BUILD)/%/9_eco.odb $(BUILD)/%/9_eco.def: $(BUILD)/%/8_route.odb flow/common/eco.tcl
+	$(call layout_stage,$*,common/eco.tcl)
+
+$(BUILD)/%/reports/7_cts.rpt: $(BUILD)/%/7_cts.odb flow/common/report.tcl flow/common/clock.tcl
+	$(call layout_stage,$*,common/report.tcl,STAGE=7_cts,report_7_cts)
+
+$(BUILD)/%/reports/8_route.rpt: $(BUILD)/%/8_route.odb flow/common/report.tcl flow/common/clock.tcl
+	$(call layout_stage,$*,common/report.tcl,STAGE=8_route,report_8_route)
+
+$(BUILD)/%/reports/9_eco.rpt: $(BUILD)/%/9_eco.odb flow/common/report.tcl flow/common/clock.tcl
+	$(call layout_stage,$*,common/report.tcl,STAGE=9_eco,report_9_eco)
+
+# Hand-off views of the routed level: abstract, netlist, SPEF and
+# constraints first, then the timing model of each corner in a run of its own
+$(BUILD)/%/views/abstract.done: $(BUILD)/%/9_eco.odb flow/common/views.tcl $$(wildcard flow/$$*/abstract.tcl)
+	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=abstract,views_abstract) && touch $@
+
+$(BUILD)/%/views/slow.done $(BUILD)/%/views/typical.done $(BUILD)/%/views/fast.done: \
+    $(BUILD)/%/views/abstract.done flow/common/views.tcl
+	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=slow,views_slow) && touch $(BUILD)/$*/views/slow.done
+	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=typical,views_typical) && touch $(BUILD)/$*/views/typical.done
+	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=fast,views_fast) && touch $(BUILD)/$*/views/fast.done
