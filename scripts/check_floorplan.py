@@ -203,8 +203,13 @@ def check_macros(design, macros, settings):
         fail(f"{len(row_buffers)} row-buffer and {len(kernels)} kernel macros")
         return
     middle = (die[1] + die[3]) / 2
-    near = [n for n in row_buffers if box(design, macros, n)[1] > middle]
-    far = [n for n in row_buffers if box(design, macros, n)[1] <= middle]
+    # Rows are told apart by the macros' centres, since the near row may start
+    # right at the middle of a small tile.
+    def centre_y(name):
+        b = box(design, macros, name)
+        return (b[1] + b[3]) / 2
+    near = [n for n in row_buffers if centre_y(n) > middle]
+    far = [n for n in row_buffers if centre_y(n) <= middle]
     for row, names, allowed in (("near", near, ("N", "FN")), ("far", far, ("FS", "S"))):
         if len(names) != len(row_buffers) // 2:
             fail(f"{row} row holds {len(names)} macros")
@@ -224,6 +229,8 @@ def check_macros(design, macros, settings):
                    else box(design, macros, name)[0] - box(design, macros, partner)[2])
             if gap < 2 * halo:
                 fail(f"pin channel of {strip(name)} is {gap / units} um wide")
+    if not near:
+        return
     near_top = max(box(design, macros, n)[3] for n in near)
     for name in kernels:
         if box(design, macros, name)[1] < near_top:

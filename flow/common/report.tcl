@@ -61,9 +61,10 @@ proc distance {from to} {
 
 out "stage $stage, corners $corners"
 foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach {check side} {setup -max hold -min} {
     out [format "%s %s: wns %.1f ps, tns %.1f ps" $corner $check \
-      [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
+      [worst_slack $side {*}$scene] [total_negative_slack $side {*}$scene]]
   }
 }
 if {$built_tree} {
