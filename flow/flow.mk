@@ -31,7 +31,8 @@ level_views = $(addprefix $(BUILD)/$(1)/views/,abstract.done slow.done typical.d
 
 floorplan-tile: $(BUILD)/cva_tile/1_floorplan.png
 place-tile: $(BUILD)/cva_tile/reports/6_detail_place.rpt $(BUILD)/cva_tile/6_detail_place.png
-route-tile: $(foreach stage,7_cts 8_route 9_eco,$(BUILD)/cva_tile/reports/$(stage).rpt) $(BUILD)/cva_tile/9_eco.png
+route-tile: $(foreach stage,7_cts 8_route 9_eco,$(BUILD)/cva_tile/reports/$(stage).rpt) \
+  $(BUILD)/cva_tile/reports/9_eco_ir.rpt $(BUILD)/cva_tile/9_eco.png
 views-tile: $(call level_views,cva_tile)
 floorplan-top: $(BUILD)/cva_top/1_floorplan.png
 place-top: $(BUILD)/cva_top/reports/6_detail_place.rpt $(BUILD)/cva_top/6_detail_place.png
@@ -40,6 +41,17 @@ views-top: $(call level_views,cva_top)
 place: place-tile place-top
 route: route-tile route-top
 views: views-tile views-top
+
+# Timing models, one corner a run, in the static timer
+STA ?= sta
+$(BUILD)/%/views/slow.done $(BUILD)/%/views/typical.done $(BUILD)/%/views/fast.done: \
+    $(BUILD)/%/views/abstract.done flow/common/timing_model.tcl
+	for corner in slow typical fast; do \
+	  $(call layout_env,$*) CORNER=$$corner $(STA) -no_init -exit flow/common/timing_model.tcl \
+	    > $(BUILD)/$*/logs/timing_model_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/timing_model_$$corner.log; exit 1; }; \
+	  touch $(BUILD)/$*/views/$$corner.done; \
+	done
 
 $(TILE_VIEWS)/cva_tile.lef: $(BUILD)/cva_tile/views/abstract.done ;
 $(TILE_VIEWS)/cva_tile_%.lib: $(BUILD)/cva_tile/views/%.done ;

@@ -47,6 +47,12 @@ set m6_strap_pitch 1.92
 set supply_pin_pitch 8.64
 set supply_pin_length 0.544
 
+# Drop analysis
+# Data toggles at a fifth of the cycles, and every SRAM runs its clock on
+# each cycle (3.9 mW from its Liberty view at 1.45 GHz).
+set ir_activity 0.2
+set macro_clock_power 3.9e-3
+
 # Scan
 set scan_chains 8
 set scan_chain_limit 1000

@@ -38,6 +38,14 @@ set m8_strap_pitch 10.8
 set m9_strap_width 1.6
 set m9_strap_pitch 12.8
 
+# Drop analysis
+# Data toggles at a fifth of the cycles, and every SRAM runs its clock on
+# each cycle (3.9 mW from its Liberty view at 1.45 GHz).
+set ir_activity 0.2
+set macro_clock_power 3.9e-3
+set bump_pitch 50.0
+set bump_size 16.0
+
 # Scan
 set scan_domains {clk 11 hclk 1}
 set scan_chain_limit 1000

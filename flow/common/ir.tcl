@@ -1,0 +1,79 @@
+# Static drop of a routed stage at the typical corner
+
+set stage $::env(STAGE)
+set corners {typical}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/setup.tcl
+read_stage $stage
+read_routed_parasitics $stage
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set supply 0.7
+
+# Activity
+# Every register toggles its data at the given rate, and every SRAM is read
+# or written on each cycle, the worst case for the row buffer.
+set_power_activity -global -activity $ir_activity
+set_power_activity -input -activity $ir_activity
+
+# SRAM power
+# Each macro draws its Liberty clock power at the full clock rate plus the
+# specification's allowance for its size.
+set macro_power [dict create fakeram_256x64 1.4e-3 fakeram7_128x64 0.9e-3]
+foreach inst [get_cells -hier -filter "ref_name =~ fakeram*"] {
+  set total [expr {$macro_clock_power + [dict get $macro_power [get_property $inst ref_name]]}]
+  set_pdnsim_inst_power -inst [get_full_name $inst] -power $total
+}
+
+# Sources
+# A block is fed at its own supply pins, on their highest layer. The top is
+# fed at its bumps, one rail's on a square grid and the other's half a pitch
+# over, each bump 16 um wide over M9.
+proc write_sources {net_name file} {
+  set volts [expr {$net_name eq "VDD" ? $::supply : 0.0}]
+  set handle [open $file w]
+  set bterm [$::block findBTerm $net_name]
+  set count 0
+  if {$bterm ne "NULL" && [llength [$bterm getBPins]] > 0} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y [expr {[$box getDX] / double($::dbu)}] $volts]
+        incr count
+      }
+    }
+  } else {
+    set die [$::block getDieArea]
+    set shift [expr {$net_name eq "VDD" ? 0.0 : $::bump_pitch / 2}]
+    for {set x [expr {$::bump_pitch / 4 + $shift}]} {$x < [$die xMax] / double($::dbu)} {set x [expr {$x + $::bump_pitch}]} {
+      for {set y [expr {$::bump_pitch / 4 + $shift}]} {$y < [$die yMax] / double($::dbu)} {set y [expr {$y + $::bump_pitch}]} {
+        puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y $::bump_size $volts]
+        incr count
+      }
+    }
+  }
+  close $handle
+  return $count
+}
+
+set report [open $results/reports/${stage}_ir.rpt w]
+puts $report "stage $stage, typical corner, activity $ir_activity"
+foreach net_name {VDD VSS} {
+  set sources $results/reports/${stage}_${net_name}_sources.csv
+  set count [write_sources $net_name $sources]
+  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
+  with_output_to_variable text [list analyze_power_grid -net $net_name -vsrc $sources \
+    -voltage_file $results/reports/${stage}_${net_name}_voltage.csv]
+  puts $text
+  if {![regexp {Worstcase IR drop[^:]*:\s*([-0-9.e]+)\s*V} $text -> drop]} {
+    if {![regexp {(?i)worst[^\n]*drop[^\n]*?([0-9.]+e?-?[0-9]*)\s*V} $text -> drop]} {
+      error "ir: no drop found for $net_name in the analysis output"
+    }
+  }
+  puts $report [format "%s: %d sources, worst drop %.2f mV, %.2f%% of %.2f V" \
+    $net_name $count [expr {1e3 * abs($drop)}] [expr {100 * abs($drop) / $supply}] $supply]
+}
+report_power > $results/reports/${stage}_power.rpt
+close $report
