@@ -53,13 +53,10 @@ $(BUILD)/%/reports/8_route.rpt: $(BUILD)/%/8_route.odb flow/common/report.tcl fl
 $(BUILD)/%/reports/9_eco.rpt: $(BUILD)/%/9_eco.odb flow/common/report.tcl flow/common/clock.tcl
 	$(call layout_stage,$*,common/report.tcl,STAGE=9_eco,report_9_eco)
 
-# Hand-off views of the routed level: abstract, netlist, SPEF and
-# constraints first, then the timing model of each corner in a run of its own
-$(BUILD)/%/views/abstract.done: $(BUILD)/%/9_eco.odb flow/common/views.tcl $$(wildcard flow/$$*/abstract.tcl)
-	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=abstract,views_abstract) && touch $@
+$(BUILD)/%/reports/9_eco_ir.rpt: $(BUILD)/%/9_eco.odb flow/common/ir.tcl
+	$(call layout_stage,$*,common/ir.tcl,STAGE=9_eco,ir_9_eco)
 
-$(BUILD)/%/views/slow.done $(BUILD)/%/views/typical.done $(BUILD)/%/views/fast.done: \
-    $(BUILD)/%/views/abstract.done flow/common/views.tcl
-	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=slow,views_slow) && touch $(BUILD)/$*/views/slow.done
-	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=typical,views_typical) && touch $(BUILD)/$*/views/typical.done
-	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco VIEW=fast,views_fast) && touch $(BUILD)/$*/views/fast.done
+# Hand-off views of the routed level: abstract, netlist, SPEF and
+# constraints; the static timer writes the timing models from them.
+$(BUILD)/%/views/abstract.done: $(BUILD)/%/9_eco.odb flow/common/views.tcl $$(wildcard flow/$$*/abstract.tcl)
+	$(call layout_stage,$*,common/views.tcl,STAGE=9_eco) && touch $@
