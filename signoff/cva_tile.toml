@@ -10,3 +10,31 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/cva_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cva_tile.shift.sdc"]
+
+# Port budgets of the partition, derived from the top's spine registers
+[[timing.port]]
+name = ["rst_n", "pix_*", "kern_*", "ctl_*", "res_*"]
+input_ns = [0.0, 0.22]
+output_ns = [0.0, 0.22]
+
+# Scan chain ends: the top's budget plus its wire from the south-edge pins
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]

@@ -10,3 +10,38 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/cva_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cva_top.shift.sdc"]
+
+# Scan chain ends: held still in func, the tester's 40% of the period in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their functional budgets in shift
+[[timing.port]]
+name = ["cost_*", "out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.255]
+output_ns = [0.0, 0.275]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 1.4]
+output_ns = [0.0, 1.4]
