@@ -215,6 +215,10 @@ def build_cases():
 
     rng = np.random.default_rng(20258)
     cases["tile_rows2"], notes["tile_rows2"] = tile_case(rng, 2, 1, 1)
+
+    # five rows, so that row 4 takes the ring slot of row 0 again
+    rng = np.random.default_rng(20259)
+    cases["tile_ring"], notes["tile_ring"] = tile_case(rng, 5, 1, 2)
     return cases, notes
 
 
