@@ -18,22 +18,59 @@
     "rtl/cva_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.68966, "target_ns": 0.68966}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.68966,
+      "target_ns": 0.68966
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cva_tile_tb",
-    "files": ["tb/cva_tile_tb.sv"],
+    "files": [
+      "tb/cva_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 2,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=strip0", "+test=strip3", "+test=rows2 +seed=5", "+test=reset +seed=3"]
+    "plusargs": [
+      "+test=strip0",
+      "+test=strip3",
+      "+test=rows2 +seed=5",
+      "+test=ring +seed=7",
+      "+test=reset +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cva_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cva_tile/settings.tcl", "sdc": ["constraints/cva_tile.func.sdc", "constraints/cva_tile.shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design Challenges in High-Quality Algorithm, section 4.3.1"]}
+  "flow": {
+    "config": "flow/cva_tile/settings.tcl",
+    "sdc": [
+      "constraints/cva_tile.func.sdc",
+      "constraints/cva_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design Challenges in High-Quality Algorithm, section 4.3.1"
+    ]
+  }
 }

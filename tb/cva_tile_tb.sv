@@ -69,6 +69,10 @@ module cva_tile_tb;
     $display("[%0t] %s: %s", $realtime, test_name, message);
     $display("BENCH FAIL");
     $finish;
+
+    // $finish ends the run at the end of this time step, so the caller stops here
+    forever
+      @(posedge clk);
   endtask
 
   int unsigned rng = 32'h2545F491;
@@ -367,6 +371,11 @@ module cva_tile_tb;
         gap_percent = 30;
         stall_percent = 40;
         run_case("tile_rows2", 30);
+      end
+      "ring": begin
+        gap_percent = 15;
+        stall_percent = 15;
+        run_case("tile_ring", 10);
       end
       "reset": test_reset();
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -110,6 +110,10 @@ module cva_top_tb;
     $display("[%0t] %s: %s", $realtime, test_name, message);
     $display("BENCH FAIL");
     $finish;
+
+    // $finish ends the run at the end of this time step, so the caller stops here
+    forever
+      @(posedge clk);
   endtask
 
   // Random numbers, reproducible from +seed whatever the simulator does with its own
