@@ -42,6 +42,24 @@ class Tracer:
             self.drivers[name] = drivers
         return self.drivers[name]
 
+    def is_scan_enable(self, name, net):
+        """True when the net comes from the scan_en port through buffers."""
+        module = self.modules[name]
+        drivers = self.driver_map(name)
+        for _ in range(1000):
+            if net == "scan_en" and module.directions.get("scan_en") == "input":
+                return True
+            if net not in drivers:
+                return False
+            instance, pin = drivers[net]
+            if instance is None:
+                net = pin
+            elif re.match(r"(BUF|HB)", instance.master):
+                net = instance.pins["A"][0]
+            else:
+                return False
+        return False
+
     def trace(self, name, out_bit):
         """Walks back from an output bit to the input bit that feeds the chain.
         Returns (input bit, flops, inversions)."""
@@ -79,6 +97,9 @@ class Tracer:
             elif master.startswith("INV"):
                 net = instance.pins["A"][0]
                 inversions += 1
+            elif master.startswith("AND2") and self.is_scan_enable(name, instance.pins["B"][0]):
+                # The flow gates each scan output with scan_en on pin B
+                net = instance.pins["A"][0]
             else:
                 raise ChainError(f"{name}: chain stops at {instance.name} ({master}.{pin})")
         raise ChainError(f"{name}: chain from {out_bit} does not end")

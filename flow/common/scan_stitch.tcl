@@ -135,6 +135,9 @@ proc serpentine {items band descending} {
   return $order
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+
 set chain 0
 foreach {clock count} $scan_domains {
   if {![dict exists $units $clock]} {
@@ -163,12 +166,22 @@ foreach {clock count} $scan_domains {
       }
     }
 
-    # The scan output takes the last flop's net, and the tie that held the
-    # port low is removed with its buffers.
+    # The scan output is the last flop's output gated by scan_en, so that it
+    # stays low in functional mode, where the chain's end holds data without
+    # reset. The tie that held the port low is removed with its buffers.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
-    $port connect $previous
+    $port disconnect
     remove_dead_drivers $old_net
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $out_net
+    $port connect $out_net
+    set box [$port getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
     puts "stitch: chain $chain on $clock, $length flops"
     if {$length > $scan_chain_limit} {
       puts "stitch: chain $chain is longer than $scan_chain_limit flops"

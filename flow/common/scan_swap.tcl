@@ -72,8 +72,54 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gate test enables
+# Synthesis ties the SE pin of the gates it infers low. Every gate must open
+# in shift, or the flops behind it never shift, so each SE goes to scan_en and
+# the ties left without a load are removed.
+set opened 0
+set old_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    $test_enable disconnect
+    dict set old_nets [$old_net getName] $old_net
+  }
+  $test_enable connect $scan_enable
+  incr opened
+}
+set ties_removed 0
+foreach net [dict values $old_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      incr ties_removed
+    }
+  }
+}
+
 global_connect
 puts "scan: $swapped flops swapped, $inverted with an inverter"
+puts "scan: $opened clock gates opened by scan_en, $ties_removed ties removed"
 foreach line $kept {
   puts "scan: not swapped, no twin: $line"
 }
