@@ -33,6 +33,8 @@ module cva_core_link
 
   state_t     state;
   logic       req_sync;
+  logic [8:0] held_address;
+  logic [63:0] held_word;
   logic       armed;
   logic [2:0] delay;
   logic [3:0] reset_count;
@@ -82,11 +84,22 @@ module cva_core_link
     end
   end
 
+  // Kernel word
+  // The fabric's held data is copied into core registers when the request is
+  // taken, so that the crossing ends on a register and not on the SRAM pins
+  // at the far side of the kernel store.
+  always_ff @(posedge clk) begin
+    if ((state == WAIT) & req_sync) begin
+      held_address <= cmd_address;
+      held_word <= cmd_word;
+    end
+  end
+
   assign start = (state == WAIT) & armed & req_sync & ~cmd_kernel & ~frame_busy;
   assign write_valid = state == WRITE;
-  assign write_set = cmd_address[8];
-  assign write_address = cmd_address[7:0];
-  assign write_data = cmd_word;
+  assign write_set = held_address[8];
+  assign write_address = held_address[7:0];
+  assign write_data = held_word;
 
   // Reset state for the fabric, held for at least 16 cycles so that the
   // fabric sees even a short core reset
