@@ -17,6 +17,11 @@ placed four times, and each copy computes one 320-column strip of the frame.
 ports. The sizing parameter is ``LANES`` (L), the number of 16-MAC lanes in a
 tile, set to 4 in ``rtl/cva_pkg.sv``.
 
+The first synthesis gave 30,368 cells a tile (4,546 um2) and 25,056 at the top
+(4,204 um2), about 146,500 in all with 106 SRAMs. The estimates before the RTL
+were 68,000 a tile and 30,000 at the top; every unit of this plan is in the
+RTL, and the sizes below follow the real counts.
+
 Data flow
 ---------
 
@@ -194,7 +199,8 @@ the tree, about 50 ps ahead of the register tree at the slow corner (about
 but covers most of the macros' 50 ps input hold, which would otherwise need
 about five buffers on each of the 74 inputs of every macro. We budget one
 hold buffer per macro input at the fast corner: 26 x 74 = 1,924 buffers a
-tile, about 1.5% of the tile's cell area.
+tile. At 0.073 um2 a BUFx2 that is 140 um2, 3% of the tile's 4,546 um2 of
+cells, inside the 7% limit but no longer small.
 
 The accumulator is a registered sum of four products added into a 24-bit
 accumulator: a carry-save stage and one carry-propagate adder in one cycle.
@@ -240,14 +246,21 @@ The outline follows from the cell area. The macros take
 cell area, the core must hold (A + 17,576) / 0.62 at the starting
 utilization of 62%. The height is a multiple of 8.64 um, the common multiple
 of the 0.27 um row and three 0.064 um M6 tracks, and the width is 1.5 times
-the height, rounded to the 0.048 um grid. The plan's estimate of 9,500 um2
-of cells gives 259.2 x 172.8 um.
+the height, rounded to the 0.048 um grid. The first estimate of 9,500 um2 of
+cells gave 259.2 x 172.8 um. The synthesized 4,546 um2 needs
+(4,546 + 17,576) / 0.62 = 35,680 um2, and the nearest 3:2 outline at or below
+62% is 233.28 x 155.52 um (18 x 8.64 um high), 36,279 um2 at 61%. A row of 12
+macros takes 200.64 um of its width, which leaves six pin channels of 5.44 um
+between the facing pairs.
 
 The spine is 64.8 um tall (2025 x 0.032 um) and the channel between the west
-and east tiles 10.824 um (451 x 0.024 um). A mirrored copy's M6 tracks land
-on the top's grid only if its origin is an odd multiple of 0.032 um away from
-the unmirrored copy's in y, and its M5 pins only if an odd multiple of
-0.024 um in x. These two figures give exactly that.
+and east tiles 10.824 um (451 x 0.024 um), so the die is
+2 x 233.28 + 10.824 = 477.384 um wide and 2 x 155.52 + 64.8 = 375.84 um tall. A
+mirrored copy's M6 tracks land on the top's grid only if its origin is an odd
+multiple of 0.032 um away from the unmirrored copy's in y, and its M5 pins only
+if an odd multiple of 0.024 um in x. The tile's height is 4,860 M6 pitches and
+its width 9,720 half M5 pitches, both even, so the odd spine and channel give
+exactly that.
 
 Reserved tracks and buses across the spine
 ------------------------------------------

@@ -1,0 +1,18 @@
+Runs
+====
+
+One line per run that reached a stage, newest last. Slack is at the slow
+corner with the func constraints, in ps; hold at the fast corner once the
+clock tree is built. Overflow is the global router's count of tracks over
+capacity (its estimate at placement). Area is standard-cell area without
+fill, taps or macros. The record named in the last column gives the paths,
+the diagnosis and the fix.
+
+============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
+Run          Level     Stage            WNS      TNS     Hold    Overflow  DRC   Area um2   Record
+============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
+synth-1      cva_tile  synthesis        +3 est.  0       n/a     n/a       n/a   4,546      first-synthesis.rst
+synth-1      cva_top   synthesis        -7 est.  n/a     n/a     n/a       n/a   4,204      first-synthesis.rst
+place-1      cva_tile  detailed place   +31.5    0       n/a     711 est.  n/a   5,159      first-placement.rst
+place-1      cva_top   detailed place   +19.2    0       n/a     1 est.    n/a   5,266      first-placement.rst
+============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
