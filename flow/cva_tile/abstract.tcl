@@ -45,15 +45,16 @@ foreach bterm [$block getBTerms] {
 
 # Obstructions
 # M1 to M4 are closed. M5 is closed but for the pins along the port edge,
-# which keep a track of space on each side. On M6 only the two tile tracks
-# between reserved ones are closed, so the reserved tracks stay open for the
-# top's buses, and the supply pins are cut out where the top lands its vias.
+# which keep clear tracks on each side. On M6 only the two tile tracks
+# between reserved ones are closed, so the reserved tracks and the port band
+# stay open for the top, and the supply pins are cut out where the top lands
+# its vias.
 puts $lef "  OBS"
 foreach layer {M1 M2 M3 M4} {
   puts $lef "    LAYER $layer ;\n[rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]"
 }
 
-set m5_space [$m5 getPitchX]
+set m5_space [expr {$pin_clearance_tracks * [$m5 getPitchX]}]
 set pin_edge [$die yMax]
 foreach box $signal_pins {
   set pin_edge [expr {min($pin_edge, [lindex $box 1])}]
@@ -79,7 +80,7 @@ for {set reserved $origin} {$reserved < [$die yMax]} {incr reserved [expr {$rese
   set tracks {}
   for {set k 1} {$k < $reserved_stride} {incr k} {
     set y [expr {$reserved + $k * $pitch}]
-    if {$y + $half <= [$die yMax]} {
+    if {$y + $half <= [$die yMax] - round($port_band * $dbu)} {
       lappend tracks $y
     }
   }

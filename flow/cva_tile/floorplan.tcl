@@ -168,6 +168,10 @@ for {set y $track_origin} {$y < round($tile_height * $dbu)} {incr y [expr {$rese
 }
 puts "reserved tracks: $reserved_count on $reserved_layer"
 
+# Port band
+odb::dbObstruction_create $block $reserved 0 [expr {round(($tile_height - $port_band) * $dbu)}] \
+  $die_width [expr {round($tile_height * $dbu)}]
+
 # Pins
 # All ports sit on M5 along the north edge, which faces the spine: the pixel
 # input at the west, control and kernel writes in the middle, results at the

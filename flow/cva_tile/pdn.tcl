@@ -61,10 +61,11 @@ proc crossings {straps y half} {
   return $found
 }
 
-# Rows of M6 straps; a row that meets no M5 strap of its net, as at the die
-# edges outside the core, is left out.
+# Rows of M6 straps below the port band; a row that meets no M5 strap of its
+# net, as at the die edges outside the core, is left out.
+set strap_top [expr {[$die yMax] - round($port_band * $dbu)}]
 set strap_rows [dict create VDD {} VSS {}]
-for {set y [expr {$m6_origin + $m6_pitch}]} {$y + $m6_pitch < [$die yMax]} {incr y $group_pitch} {
+for {set y [expr {$m6_origin + $m6_pitch}]} {$y + $m6_pitch + $m6_half < $strap_top} {incr y $group_pitch} {
   set power_vias [crossings [dict get $m5_straps VDD] $y $m6_half]
   set ground_vias [crossings [dict get $m5_straps VSS] [expr {$y + $m6_pitch}] $m6_half]
   if {[llength $power_vias] > 0 && [llength $ground_vias] > 0} {

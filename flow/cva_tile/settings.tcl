@@ -23,8 +23,13 @@ set interface_band 34.56
 set kernel_gap 4.32
 
 # Pins
+# The top reaches the M5 pins from M6 too, so the tile keeps M6 out of a band
+# along the port edge and its abstract leaves that band open. The abstract
+# also keeps two M5 tracks clear beside each pin.
 set pin_layer M5
 set pin_edge top
+set port_band 0.6
+set pin_clearance_tracks 2
 
 # Routing
 set signal_layers M2-M6
