@@ -426,8 +426,11 @@ def check_chains(design, macros, settings):
                      if (c, p) == ("PIN", port) or (p == "SI" and c in scan_flops)]
             if found:
                 return found
+            # The chain's end passes the AND gate that holds its scan output
+            # low in functional mode.
             nets = [pin_net[(c, "Y")] for n in nets for c, p in design["nets"][n][0]
-                    if p == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(c, ("",))[0])
+                    if p == "A" and (re.match(r"(BUF|INV|HB)", design["components"].get(c, ("",))[0])
+                                     or strip(c).startswith("scan_out_gate_"))
                     and (c, "Y") in pin_net]
             if not nets:
                 return []
