@@ -26,6 +26,21 @@ foreach inst [get_cells -hier -filter "ref_name =~ fakeram*"] {
   set_pdnsim_inst_power -inst [get_full_name $inst] -power $total
 }
 
+# Hardened blocks draw their own run's power at their supply pins.
+if {[info exists block_power]} {
+  foreach {master power} $block_power {
+    foreach inst [get_cells -hier -filter "ref_name == $master"] {
+      set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
+    }
+  }
+}
+
+# The kit gives M8 and M9 no resistance, which stops the analysis; they get
+# their extraction rules' values.
+foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
 # Sources
 # A block is fed at its own supply pins, on their highest layer. The top is
 # fed at its bumps, one rail's on a square grid and the other's half a pitch

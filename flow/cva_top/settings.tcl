@@ -45,6 +45,8 @@ set ir_activity 0.2
 set macro_clock_power 3.9e-3
 set bump_pitch 50.0
 set bump_size 16.0
+# Each tile draws what its own drop analysis found.
+set block_power {cva_tile 0.171}
 
 # Scan
 set scan_domains {clk 11 hclk 1}
