@@ -38,3 +38,21 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# Layout under judgement: the live build by default, or a saved copy by -D
+[vars]
+synth = "build/synth/cva_tile/cva_tile.v"
+layout = "build/cva_tile/9_eco.def"
+gds = "build/cva_tile/views/cva_tile.gds"
+
+[files]
+synth = "$synth"
+def = "$layout"
+gds = "$gds"
+
+# Scan is added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops, stitches the chains, opens the inferred clock gates and gates each scan output with scan_en"
