@@ -655,6 +655,10 @@ module cva_top_tb;
   task automatic start_frame();
     accept_allowed = 1'b1;
     ahb_write(REG_CTRL, 32'h1, OKAY, "START");
+    check_started();
+  endtask
+
+  task automatic check_started();
     ahb_read(REG_STATUS, status, OKAY, "STATUS after START");
     if (!status_is(status, 1, 0, case_set, -1))
       fail($sformatf("STATUS after START is %08h, expected BUSY and HELD_SET %0d", status, case_set));
@@ -1193,10 +1197,19 @@ module cva_top_tb;
     expect_status(1, 0, 0, 0, "STATUS in a frame on set 0");
     finish_frame(64);
 
-    // Frame 2: the same case again shows that the store holds exactly the legal writes
+    // Frame 2: the same case again shows that the store holds exactly the legal
+    // writes. Its START follows the last kernel word back to back, so it meets
+    // the acknowledge of that word's handshake still high.
     program_case();
     arm_streams();
-    start_frame();
+    accept_allowed = 1'b1;
+    ahb_push(1'b1, kernel_address(0, 0, 53, 0), case_kernel[0][53][31:0], 3'd2, NONSEQ, 1'b1, id);
+    ahb_push(1'b1, kernel_address(0, 0, 53, 1), case_kernel[0][53][63:32], 3'd2, NONSEQ, 1'b1, id);
+    ahb_push(1'b1, REG_CTRL, 32'h1, 3'd2, NONSEQ, 1'b1, id);
+    ahb_wait(id);
+    for (int i = id - 2; i <= id; i++)
+      ahb_check(i, OKAY, "kernel word and START back to back");
+    check_started();
     finish_frame(64);
   endtask
 
