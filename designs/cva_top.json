@@ -82,7 +82,8 @@
   "model": "model/cva_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "cva_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -45,3 +45,10 @@ name = ["ahb_*", "hresetn"]
 modes = ["shift"]
 input_ns = [0.0, 1.4]
 output_ns = [0.0, 1.4]
+
+# The tile, hardened at its own level and placed four times
+[[macro]]
+name = "cva_tile"
+lef = "build/cva_tile/views/cva_tile.lef"
+gds = "build/cva_tile/views/cva_tile.gds"
+lib = { slow = "build/cva_tile/views/cva_tile_slow.lib", typical = "build/cva_tile/views/cva_tile_typical.lib", fast = "build/cva_tile/views/cva_tile_fast.lib" }
