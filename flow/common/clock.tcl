@@ -111,7 +111,7 @@ proc hang_macro_branch {root_name macro_net} {
   set choices [lsort -real -index 0 $choices]
 
   set best {}
-  foreach choice [lrange $choices 0 4] {
+  foreach choice [lrange $choices 0 9] {
     lassign $choice gap net cell
     $input disconnect
     $input connect [$block findNet $net]
