@@ -1,0 +1,23 @@
+# Continuous integration: the bench at each level, the flow at full size
+# through routing, the floorplan and netlist checks, the early sign-off of
+# each placed level, and the routed levels held to slack and router markers.
+
+SIGNOFF ?= signoff
+CI_SIGNOFF := $(BUILD)/signoff
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci-bench ci-early ci-route
+
+ci: ci-bench route views check-floorplan ci-route ci-early checks
+
+ci-bench:
+	$(SIGNOFF) run signoff/cva_tile.toml --only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF)/ci-bench-cva_tile
+	$(SIGNOFF) run signoff/cva_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF)/ci-bench-cva_top
+
+ci-early: $(BUILD)/cva_tile/6_detail_place.def $(BUILD)/cva_top/6_detail_place.def
+	$(SIGNOFF) run signoff/cva_tile.toml --early $(BUILD)/cva_tile/6_detail_place.def --out $(CI_SIGNOFF)/ci-early-cva_tile
+	$(SIGNOFF) run signoff/cva_top.toml --early $(BUILD)/cva_top/6_detail_place.def --out $(CI_SIGNOFF)/ci-early-cva_top
+
+ci-route: route
+	$(PYTHON) scripts/check_route.py $(BUILD)/cva_tile/reports/9_eco.rpt --level cva_tile
+	$(PYTHON) scripts/check_route.py $(BUILD)/cva_top/reports/9_eco.rpt --level cva_top
