@@ -52,3 +52,21 @@ name = "cva_tile"
 lef = "build/cva_tile/views/cva_tile.lef"
 gds = "build/cva_tile/views/cva_tile.gds"
 lib = { slow = "build/cva_tile/views/cva_tile_slow.lib", typical = "build/cva_tile/views/cva_tile_typical.lib", fast = "build/cva_tile/views/cva_tile_fast.lib" }
+
+# Layout under judgement: the live build by default, or a saved copy by -D
+[vars]
+synth = "build/synth/cva_top/cva_top.v"
+layout = "build/cva_top/9_eco.def"
+gds = "build/cva_top/views/cva_top.gds"
+
+[files]
+synth = "$synth"
+def = "$layout"
+gds = "$gds"
+
+# Scan is added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops, stitches the chains, opens the inferred clock gates and gates each scan output with scan_en"
