@@ -69,10 +69,14 @@ module cva_tile_writer
     end
   end
 
-  // Base word with the new base merged in
+  // Base word with the new base merged in. Each byte has its own constant
+  // select, because Yosys turns a variable part-select on the left into a
+  // part-select with a negative start, which Verilator reads as bit 0.
   always_comb begin
-    base_merged = base_collect;
-    base_merged[8*column[2:0] +: 8] = in_data[COST_W-1:BASE_LSB];
+    for (int b = 0; b < 8; b++) begin
+      base_merged[8*b +: 8] = (column[2:0] == 3'(b)) ? in_data[COST_W-1:BASE_LSB]
+                                                     : base_collect[8*b +: 8];
+    end
   end
 
   cva_tile_basemap u_map (
