@@ -80,11 +80,13 @@ module cva_tile_rowbuf
         address_next[m] = gather_address;
       end
       for (int b = 0; b < BANKS; b++) begin
+        // Base words live in banks 0 to 3 only, so banks 4 to 7 never take
+        // a base write, which would only clock them for nothing.
         enable_next[MACROS*b+m] = pair_hit[m] | gather_hit[m] |
-                                  (base_write_hit[m] & (base_write_bank == 2'(b))) |
+                                  (base_write_hit[m] & (b < 4) & (base_write_bank == 2'(b))) |
                                   (base_read_hit[m] & (b < 4) & base_banks[b%4]);
         write_next[MACROS*b+m] = pair_hit[m] |
-                                 (base_write_hit[m] & (base_write_bank == 2'(b)));
+                                 (base_write_hit[m] & (b < 4) & (base_write_bank == 2'(b)));
       end
     end
   end
