@@ -2,7 +2,9 @@
 // the held set to the tiles. Each pass then waits for the kernel bus and the
 // tiles to be idle, starts the tiles, opens the cost port and, unless it is
 // the last pass, sends the next layer. A pass ends when its last result has
-// been taken at out_, and the frame ends with the last pass.
+// been taken at out_, and the frame ends with the last pass. busy is a
+// register of its own, not a decode of the state, because the fabric samples
+// it through a synchronizer and a decode could glitch between two states.
 module cva_frame_control
   import cva_pkg::*;
 (
@@ -40,11 +42,11 @@ module cva_frame_control
   logic         ready_to_start;
 
   assign ready_to_start = ~broadcast_start & ~broadcast_busy & (tiles_busy == '0);
-  assign busy = state != IDLE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
+      busy <= 1'b0;
       pass <= '0;
       broadcast_start <= 1'b0;
       tile_start <= 1'b0;
@@ -58,6 +60,7 @@ module cva_frame_control
         IDLE: begin
           if (start) begin
             state <= ARM;
+            busy <= 1'b1;
             pass <= '0;
             broadcast_start <= 1'b1;
           end
@@ -76,6 +79,7 @@ module cva_frame_control
           end
           if (pass_end_taken) begin
             state <= last_pass ? IDLE : ARM;
+            busy <= ~last_pass;
             pass <= pass + 2'd1;
             last_pass <= 1'b0;
           end

@@ -70,3 +70,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops, stitches the chains, opens the inferred clock gates and gates each scan output with scan_en"
+
+# Crossings between clk and hclk, and the asynchronous core reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cmd_req", "u_core_link.cmd_ack", "u_core_link.reset_status", "u_frame_control.held_set", "u_frame_control.busy"]
+reason = "the command handshake's request and acknowledge, and the core's reset state, busy flag and held kernel set, each through two flops of cva_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+reason = "rst_n is asynchronous at its port and synchronized by two flops before it resets the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cmd_word", "u_ahb_slave.cmd_address", "u_ahb_slave.cmd_kernel"]
+reason = "command data held in the fabric, without reset, from before the request rises until the acknowledge falls; the core reads it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.scan_out"]
+to = ["scan_out"]
+reason = "the tiles' chains pass straight to the top's scan ports and carry data only in shift, where the tester drives both clocks"
+
+# The slave tells transfers from IDLE and BUSY by htrans[1] alone
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY alike, so only htrans[1] is read"
