@@ -1,0 +1,14 @@
+# Small pictures of the routed levels for the README
+
+DOC_IMAGE_WIDTH := 640
+
+.PHONY: doc-images
+
+doc-images: doc/images/cva_top.png doc/images/cva_tile.png
+
+doc/images/%.png: $(BUILD)/%/9_eco.def flow/common/image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(LAYOUT_LEFS_$*)" \
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/image.tcl > $(BUILD)/$*/doc_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/doc_image.log; exit 1; }
