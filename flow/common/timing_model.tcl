@@ -28,15 +28,21 @@ foreach lib $::env(EXTRA_LIBS) {
 read_verilog $views/$level.v
 link_design $level
 
-# Constraints without driving cells
+# Constraints without driving cells or the scan enable's case
 # A model would count the driving cell of each input into every arc, and the
-# parent gives the real drivers.
+# parent gives the real drivers. scan_en is left free so that the model keeps
+# the arcs to scan_out, which the parent times in both of its modes.
 set handle [open $::env(SDC_FILE)]
 set kept {}
 foreach line [split [read $handle] "\n"] {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
-    lappend kept $line
+  set line [string trim $line]
+  if {[string match "set_driving_cell *" $line]} {
+    continue
   }
+  if {[string match "set_case_analysis *" $line] && [string match "*scan_en*" $line]} {
+    continue
+  }
+  lappend kept $line
 }
 close $handle
 set model_sdc $views/${level}_$corner.sdc
