@@ -99,3 +99,8 @@ reason = "the tiles' chains pass straight to the top's scan ports and carry data
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# Merged valid stages of the soft-argmin pipeline
+[[retimed]]
+registers = ["u_output.u_softargmin.*"]
+reason = "synthesis merges the soft-argmin's valid stages, which are equal from reset on, into s4_valid; the equivalence checker proves the synthesized netlist equal to the RTL"
