@@ -3,62 +3,129 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it, in three passes: normal operation; limits,
-errors and mode changes; and budgets. A later reading of the plan added the
-two cases at the end. Each row gives the failing case as it was shown, the
-fix that went into the plan, and the test or run that covers it.
+errors and mode changes; and budgets. A second reading of the plan added the
+cases C1 and C2. Each row gives the failing case as it was shown, the fix that
+went into the plan, and the test or run that covers it, with its result.
 
-=== ========================== ======== ======================================= =============================== =================================
-#   Failing case               Severity Fix                                     Covered by                      Status
-=== ========================== ======== ======================================= =============================== =================================
-R1  After reset, or a change   serious  At each frame start the top sends       top bench: ``test=first_frame`` open until the bench runs
-    of kernel set or pass               layer 0 of the captured set before the  (first frame after reset, then
-    count, pass 0 swaps in a            first pass starts; in pass p it sends   a frame with another set and
-    next-layer SRAM that                layer p+1 only while p < P-1            pass count)
-    nothing wrote
-R2  A two-flop synchronizer on serious  hresetn is released on hclk, timed as   top bench: ``test=fabric_reset``
-    hresetn keeps the slave in          an hclk input and used directly as the  (write and read in the first
-    reset for two cycles after          fabric's synchronous reset              cycle after hresetn ends)
-    the bus has left it, so a
-    write in that cycle is lost
-R3  Toggle handshakes with     serious  Four-phase handshakes idle at 0, held   top bench: ``test=core_reset``
-    reset registers invent,             data without reset, requests only with  and ``test=fabric_reset``
-    repeat or lose transfers            the synchronized acknowledge low;       (each reset alone in mid-traffic
-    when one domain resets              the fabric ends a pending access with   and during a kernel write)
-                                        ERROR once it sees the core in reset
-R4  A fixed-order merge with   moderate Result FIFOs of four or more results;   top bench: ``test=workload``
-    one- or two-entry FIFOs             the gather enables only the addressed   (cycles a pixel with random
-    lets each tile's bank               macro of each bank                      bases)
-    stalls stop all four
-R5  The bottom edge was row    moderate Rows -1 and H are zero; row H-1 is      top bench: frames of 1, 2 and 4
-    800, so a short frame               computed without further input          rows; the model at 800 rows
-    waits for a row that never
-    comes
-R6  "The other kernel set" was moderate STATUS names the held set; kernel      top bench: ``test=ahb_errors``
-    undefined before the next           writes to it while a frame runs end
-    frame captured it                   with ERROR
-R7  A byte write into a 64-bit moderate Low half held in the fabric, the word   top bench: ``test=ahb_errors``
-    kernel word without a write         written on the high half; byte and
-    mask destroys its other             halfword kernel writes end with ERROR
-    bytes
-R8  Mirrored tiles land half a moderate Spine of 2025 x 0.032 um and channel of floorplan check script; the
-    track off the top's grid            451 x 0.024 um; tile pins on M5 only    top's placement
-R9  The far macro row faced    moderate Far row in MX and R180; gather budget   placed timing at the slow
-    away from the gather band,          restated at 595 ps; macro clocks about  corner: gather path slack and
-    and the gather wire was             50 ps early; one hold buffer per macro  wire length, at every placement
-    under-budgeted                      input at the fast corner
-R10 The tile's narrow M6       moderate Tile supply pins are short M6 pieces    the drop analysis at both
-    straps fall between the             at the top's feed points, at most 10 um levels
-    levels' drop analyses, and          apart; wide straps on M5; idle macro
-    macro power is higher than          clocks gated
-    stated
-C1  The top's drop analysis    serious  The top's analysis takes each tile's    the top's sign-off run (power
-    has no current for the              current from the tile's own sign-off    and drop at the top)
-    tiles, so it passes a mesh          run, drawn at its M6 supply pins; the
-    that drops about 4.5%               analysed total is checked against four
-    with their 400 mW                   tiles plus the top's logic
-C2  Nothing defines what       serious  A START command, written last, passes   top bench: ``test=core_reset``
-    starts a frame, so after a          the whole configuration in one          (no cost word taken after a
-    core reset mid-frame the            handshake and starts one frame;         core reset until a new START)
-    next pixel is taken as row          cost_ready stays low after a reset and
-    0, column 0                         between frames until it arrives
-=== ========================== ======== ======================================= =============================== =================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 26 24 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - After reset, or a change of kernel set or pass count, pass 0 swaps in
+       a next-layer SRAM that nothing wrote.
+     - serious
+     - At each frame start the top sends layer 0 of the captured set before
+       the first pass starts; in pass p it sends layer p+1 only while
+       p < P-1.
+     - Top bench ``test=switch``: a one-row frame with set 0 and P = 1 right
+       after reset, then a two-row frame with set 1 and P = 2.
+     - passes
+   * - R2
+     - A two-flop synchronizer on hresetn keeps the slave in reset for two
+       cycles after the bus has left it, so a write in that cycle is lost.
+     - serious
+     - hresetn is released on hclk, timed as an hclk input and used directly
+       as the fabric's synchronous reset.
+     - Top bench ``test=fabric_reset``: a write and a read in the first hclk
+       cycle after hresetn rises.
+     - passes
+   * - R3
+     - Toggle handshakes with reset registers invent, repeat or lose
+       transfers when one domain resets.
+     - serious
+     - Four-phase handshakes idle at 0, held data without reset, requests only
+       while the synchronized acknowledge is low; the fabric ends a pending
+       access with ERROR once it sees the core in reset.
+     - Top bench ``test=core_reset`` and ``test=fabric_reset``: each reset
+       alone in mid-frame and during a high-half kernel write, with the
+       outcome of the interface document's table.
+     - passes
+   * - R4
+     - A fixed-order merge with one- or two-entry result FIFOs lets each
+       tile's bank stalls stop all four tiles, about 7.5% a row.
+     - moderate
+     - Result FIFOs of four or more results; the gather enables only the
+       addressed macro of each bank.
+     - Top bench ``test=workload``: cycles a pixel over the steady rows of a
+       full-width frame with random bases.
+     - 13.522 cycles, against 15.73
+   * - R5
+     - The bottom edge was row 800, so a short frame waits for a row that
+       never comes.
+     - moderate
+     - Rows -1 and H are zero, and row H-1 is computed without further input.
+     - Top bench: frames of 1 (``test=switch``, ``test=passes4``), 2
+       (``test=rows2``) and 4 rows (``test=workload``); the model at 800 rows.
+     - passes
+   * - R6
+     - "The other kernel set" was undefined before the next frame captured
+       it.
+     - moderate
+     - STATUS names the held set; kernel writes to it while a frame runs end
+       with ERROR.
+     - Top bench ``test=errors``: writes to the held set and to the other set
+       while a frame runs, then a frame that reads what was written.
+     - passes
+   * - R7
+     - A byte write into a 64-bit kernel word without a write mask destroys
+       its other seven bytes.
+     - moderate
+     - The low half is held in the fabric and the word written on the high
+       half; byte and halfword kernel writes end with ERROR.
+     - Top bench ``test=errors``: byte, halfword, high-without-low and
+       mismatched high-half writes.
+     - passes
+   * - R8
+     - Mirrored tiles land half a track off the top's grid.
+     - moderate
+     - A spine of 2025 x 0.032 um and a channel of 451 x 0.024 um; tile pins
+       on M5 only.
+     - ``make check-floorplan`` on the placed top: every copy's pins and
+       reserved M6 tracks on the top's tracks.
+     - passes
+   * - R9
+     - The far macro row faced away from the gather band, and the gather wire
+       was under-budgeted.
+     - moderate
+     - Far row in MX and R180; the gather budget restated at 595 ps; macro
+       clocks about 50 ps early; one hold buffer per macro input at the fast
+       corner.
+     - The gather line of every stage report. Run ``route-1``: +70.3 ps
+       after routing at the slow corner, 243.8 um of wire, with the macro
+       clocks 43 ps early.
+     - passes
+   * - R10
+     - The tile's narrow M6 straps fall between the levels' drop analyses,
+       and macro power is higher than stated.
+     - moderate
+     - Tile supply pins are short M6 pieces at the top's feed points, at most
+       10 um apart; wide straps on M5; clocks of idle macros gated.
+     - The drop analysis of sign-off at both levels. Run ``tile-route-1``:
+       0.53% in the tile, against its share of 1.0%.
+     - tile passes; top open
+   * - C1
+     - The top's drop analysis has no current for the tiles, so it passes a
+       mesh that drops about 4.5% with their 400 mW.
+     - serious
+     - The top's analysis takes each tile's power from the tile's own
+       sign-off run and draws it at the tile's M6 supply pins.
+     - The power and drop checks of the top's sign-off run, whose total must
+       hold four tiles and the top's logic.
+     - open
+   * - C2
+     - Nothing defines what starts a frame, so after a core reset in mid-frame
+       the next pixel is taken as row 0, column 0.
+     - serious
+     - A START command, written last, passes the whole configuration in one
+       handshake and starts one frame; cost_ready stays low after a reset and
+       between frames until it arrives.
+     - Top bench ``test=core_reset``: no cost word is taken after a core reset
+       until a new START, with cost_valid held high.
+     - passes
