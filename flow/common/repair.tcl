@@ -4,7 +4,25 @@ source $::env(FLOW_DIR)/common/setup.tcl
 read_stage 4_stitch
 
 estimate_parasitics -placement
-repair_design
+
+# Port buffers, slew and load
+# Every port that switches gets a buffer of its own, as sign-off asks.
+# scan_en is held low by case analysis in the functional constraints, which
+# would leave its port unbuffered, its net to every scan flop unrepaired and
+# the scan outputs that it gates constant, so the hold is lifted for these
+# steps. The repair keeps a margin on slew for the routed wires, and the
+# scan_en tree is then kept as built, since later repairs see no timing on it
+# and would shrink it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design -slew_margin $repair_slew_margin
+
+set scan_tree [scan_enable_tree]
+set_dont_touch [concat $scan_tree [get_nets -of_objects [get_pins -of_objects $scan_tree]]]
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+puts "repair: scan_en tree of [llength $scan_tree] buffers kept"
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $setup_margin
 
 report_design_area

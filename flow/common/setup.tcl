@@ -79,6 +79,24 @@ proc read_stage {name} {
   }
 }
 
+# Buffers of the scan_en tree, from the port down
+proc scan_enable_tree {} {
+  set found {}
+  set queue [list [get_nets -of_objects [get_ports scan_en]]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        lappend found $cell
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $found
+}
+
 # Extraction of a routed stage, kept as its SPEF and read back for every
 # corner, since the kit has one set of extraction rules.
 proc read_routed_parasitics {name} {

@@ -67,6 +67,8 @@ set sync_first_stage first_stage
 set sync_second_stage second_stage
 
 # Placement
+# Slew repair keeps this many percent in hand for the routed wires.
+set repair_slew_margin 15
 # A lower target spreads the lane logic over the gather band, for the grid's
 # sake as much as for routing.
 set place_density 0.5

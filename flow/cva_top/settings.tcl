@@ -57,6 +57,8 @@ set sync_first_stage first_stage
 set sync_second_stage second_stage
 
 # Placement
+# Slew repair keeps this many percent in hand for the routed wires.
+set repair_slew_margin 15
 set place_density 0.6
 set setup_margin 0.0
 
