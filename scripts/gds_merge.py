@@ -2,6 +2,7 @@
 """Stream a routed level's DEF to GDS, with the cells' and blocks' own layouts merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -20,11 +21,13 @@ def main():
     args = parser.parse_args()
 
     # The technology's LEF paths count from the DEF's folder, so the files
-    # are named here in full.
+    # are named here in full. A relative path would miss, and the reader
+    # would place an empty stand-in with its orientation taken about the
+    # wrong corner.
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
