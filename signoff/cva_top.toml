@@ -49,12 +49,13 @@ output_ns = [0.0, 1.4]
 # The tile, hardened at its own level and placed four times
 [[macro]]
 name = "cva_tile"
-lef = "build/cva_tile/views/cva_tile.lef"
-gds = "build/cva_tile/views/cva_tile.gds"
-lib = { slow = "build/cva_tile/views/cva_tile_slow.lib", typical = "build/cva_tile/views/cva_tile_typical.lib", fast = "build/cva_tile/views/cva_tile_fast.lib" }
+lef = "$tile_views/cva_tile.lef"
+gds = "$tile_views/cva_tile.gds"
+lib = { slow = "$tile_views/cva_tile_slow.lib", typical = "$tile_views/cva_tile_typical.lib", fast = "$tile_views/cva_tile_fast.lib" }
 
 # Layout under judgement: the live build by default, or a saved copy by -D
 [vars]
+tile_views = "build/cva_tile/views"
 synth = "build/synth/cva_top/cva_top.v"
 layout = "build/cva_top/9_eco.def"
 gds = "build/cva_top/views/cva_top.gds"
