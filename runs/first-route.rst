@@ -2,35 +2,40 @@ First route
 ===========
 
 Run ``route-1``: ``make route-tile views-tile route-top views-top`` at commit
-801b565, followed by ``make check-floorplan`` and ``make check-cells`` on the
-hand-off netlists. Both levels go from the synthesized netlist through the
-floorplan, placement, clock tree, routing and ECO stages to their views. The
-timing figures below come from the stage reports in ``build/LEVEL/reports``,
-with three corners loaded, the port budgets taken at the built tree and, from
+6a72d49, followed by ``make check-floorplan`` and ``make check-cells`` on the
+hand-off netlists, and by the sign-off command with ``--only`` on some groups.
+Both levels go from the synthesized netlist through the floorplan,
+placement, clock tree, routing and ECO stages to their views. The timing
+figures below come from the stage reports in ``build/LEVEL/reports``, with
+three corners loaded, the port budgets taken at the built tree and, from
 routing on, extracted parasitics.
 
 ==================================== ====================== ======================
 Figure                               cva_tile               cva_top
 ==================================== ====================== ======================
 outline                              233.28 x 155.52 um     477.384 x 375.84 um
-utilization (cells, taps, macros)    63.9%                  85.0%
-standard-cell area, cells            5,544 um2, 36,013      5,796 um2, 33,664
-after the tree: setup SS, hold FF    +12.6 ps, +10.0 ps     -32.1 ps, +1.4 ps
-after routing: setup SS, hold FF     +14.4 ps, +3.7 ps      +16.0 ps, +8.1 ps
-after the ECO: setup SS, hold FF     +14.4 ps, +11.8 ps     +16.0 ps, +8.1 ps
-gather path after the ECO            +70.3 ps, 244 um       n/a
-global route over adjusted capacity  1,126 tracks           5 tracks
+utilization (cells, taps, macros)    64.1%                  85.0%
+standard-cell area, cells            5,586 um2, 36,392      5,750 um2, 33,279
+after the tree: setup SS, hold FF    +13.5 ps, +10.0 ps     -9.8 ps, +6.5 ps
+after routing: setup SS, hold FF     +18.7 ps, +9.4 ps      +38.4 ps, +8.9 ps
+after the ECO: setup SS, hold FF     +18.7 ps, +13.2 ps     +38.4 ps, +8.9 ps
+gather path after the ECO            +77.0 ps, 257 um       n/a
+global route over adjusted capacity  2,878 tracks           8 tracks
 global route short of real tracks    0                      0
 detailed route markers               0                      0
-hold buffers, share of cell area     3,117, 4.57%           4,609, 6.29%
-SLVT share of cells                  9.1%                   1.3%
-static drop, VDD and VSS, TT         0.75%, 0.74%           24.4%, 22.7%
+hold buffers, share of cell area     3,138, 4.71%           3,848, 5.24%
+SLVT share of cells                  8.5%                   3.4%
+static drop, VDD and VSS, TT         0.84%, 0.63%           24.4%, 22.7%
+sign-off setup, hold                 +23.0 ps, +12.2 ps     +32.9 ps, +8.5 ps
 ==================================== ====================== ======================
 
+The sign-off command passed electrical, slack and clocks on both levels, and
+placement, macros, grid and routing on the tile; the other groups were not
+run. The top is timed there by the tile's Liberty views, not flat.
+
 Every total negative slack is zero once routed, at every corner. The top's
--32.1 ps after the tree is tile 3's pix_ready into the enable of the clock
-gate of the east pixel stage (438 ps inside the tile), which the repair at
-global route closes.
+-9.8 ps after the tree is a tile's scan output through the spine to the top's
+scan port, which the repair at global route closes.
 
 The SRAM clock gates hang on a branch of their own. The tree builder first
 builds a small tree from a root buffer down to the 26 gates of a tile, and
@@ -42,19 +47,30 @@ as the mean clock arrival at the registers less that at the macro clock pins:
 ============ ============== ============== ==============
 Level, stage slow           typical        fast
 ============ ============== ============== ==============
-tile, tree   42.5 ps        24.0 ps        12.2 ps
-tile, route  43.1 ps        25.8 ps        14.3 ps
-top, tree    41.3 ps        28.6 ps        21.2 ps
-top, route   48.7 ps        35.4 ps        27.4 ps
+tile, tree   40.0 ps        23.2 ps        12.3 ps
+tile, route  43.4 ps        27.1 ps        16.3 ps
+top, tree    34.0 ps        22.2 ps        14.9 ps
+top, route   37.5 ps        25.5 ps        18.3 ps
 ============ ============== ============== ==============
 
-The tile's lead stops short of 50 ps because its branch is hung on the clock
-port's own net, the earliest point there is, and still takes about 180 ps
-from its root to the macro pins against 250 ps of register tree. At the fast
-corner the lead shrinks to 12 to 14 ps, not the plan's 27 ps, and hold repair
-makes up the rest at the macro inputs.
+The lead stops short of 50 ps. The tile's branch is hung on the clock port's
+own net, the earliest point there is, and still takes about 180 ps from its
+root to the macro pins against 250 to 270 ps of register tree; the top's
+kernel branch lands between two tree levels. At the fast corner the lead is
+12 to 18 ps, not the plan's 27 ps, and hold repair makes up the rest at the
+macro inputs.
 
-Four things came out of this run.
+Five things came out of this run.
+
+The first sign-off runs of the tile failed its electrical group. The
+scan_en net reached 6,800 scan-enable pins with up to 431 ps of slew against
+320 ps, and 12 ports met logic with no buffer. Under its case analysis the
+repairs had left scan_en alone, and later stages shrank whatever buffers it
+had, since they see no timing on it; the scan outputs, gated by scan_en, were
+constant and got no buffer either. The repair stage now lifts the case
+analysis while it buffers every port and repairs slew with 15% in hand, the
+route stage repairs the tree once more on the global routes, and the tree is
+kept as built in between. Both levels then passed the electrical group.
 
 The tile's first routed abstract closed M6 right over its M5 pins. The top's
 router reached those pins from M6 anyway and left about 1,000 markers along
@@ -72,15 +88,15 @@ the routed netlist and SPEF, one corner a run, with one arc an output.
 The top first ended at 8.0% of hold buffers. At each stage the router's hold
 repair also pads ends that meet hold narrowly, and the top's scan-in pins
 take most of it. With a 2 ps margin and an ECO that mends only real misses,
-the top ends at 6.3%, still close to the 7% limit.
+the top ends at 5.2%.
 
 The top's drop analysis puts each tile's 171 mW at a single node at the
 tile's centre, and reads 24% on VDD. With the tiles' power left out, the
 spine's own 54 mW still reads 5.9%, against the top's 2.0% share, so the
-top's grid needs more straps or vias before sign-off. The tile's 0.75% takes
+top's grid needs more straps or vias before sign-off. The tile's 0.84% takes
 every SRAM clocked on each cycle and a data activity of 0.2, not the
 workload's activity, which the tile's sign-off run will give.
 
-Not run: the sign-off command on the routed levels, flat timing of the top
-with the four tiles, and a check of the merged GDS in a DRC deck. The SRAM
-macros have no layout in the kit, so both GDS files leave them empty.
+Not run: the remaining sign-off groups (drc, lvs, power and ir among them),
+flat timing of the top with the four tiles, and the top's layout groups. The
+SRAM macros have no layout in the kit, so both GDS files leave them empty.

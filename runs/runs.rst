@@ -15,8 +15,8 @@ synth-1      cva_tile  synthesis        +3 est.  0       n/a     n/a       n/a  
 synth-1      cva_top   synthesis        -7 est.  n/a     n/a     n/a       n/a   4,204      first-synthesis.rst
 place-1      cva_tile  detailed place   +31.5    0       n/a     711 est.  n/a   5,159      first-placement.rst
 place-1      cva_top   detailed place   +19.2    0       n/a     1 est.    n/a   5,266      first-placement.rst
-route-1      cva_tile  clock tree       +12.6    0       +10.0   n/a       n/a   5,416      first-route.rst
-route-1      cva_tile  ECO              +14.4    0       +11.8   0         0     5,544      first-route.rst
-route-1      cva_top   clock tree       -32.1    -85.8   +1.4    n/a       n/a   5,600      first-route.rst
-route-1      cva_top   ECO              +16.0    0       +8.1    0         0     5,796      first-route.rst
+route-1      cva_tile  clock tree       +13.5    0       +10.0   n/a       n/a   5,444      first-route.rst
+route-1      cva_tile  ECO              +18.7    0       +13.2   0         0     5,586      first-route.rst
+route-1      cva_top   clock tree       -9.8     -15.0   +6.5    n/a       n/a   5,588      first-route.rst
+route-1      cva_top   ECO              +38.4    0       +8.9    0         0     5,750      first-route.rst
 ============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
