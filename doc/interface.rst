@@ -257,18 +257,18 @@ Transfer in flight  Core reset alone          Fabric reset alone
 =================== ========================= =================================
 START               ends with ERROR, and no   the frame may or may not start;
                     frame starts; or ends     the AHB transfer is abandoned
-                    OKAY, and the frame runs
-                    if the core took the
-                    request after the reset,
-                    or is abandoned if before
+                    OKAY if the core had
+                    acknowledged it before
+                    the reset, and the frame
+                    is then abandoned
 high-half kernel    ends with ERROR, and the  the word may or may not be
 write               word may or may not be    written; the AHB transfer is
                     written                   abandoned
 =================== ========================= =================================
 
 No transfer is ever performed twice, and no transfer is invented: the core
-acts only on a new request, and the request data is held in the fabric
-without reset. A kernel write that ends with ERROR can simply be repeated.
+acts only on a request that it has seen rise since its own reset ended, and
+the request data is held in the fabric without reset. A kernel write that ends with ERROR can simply be repeated.
 An access that needs the core while CORE_RESET is 1 ends with ERROR without
 waiting for the core.
 
