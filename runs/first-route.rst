@@ -26,12 +26,14 @@ detailed route markers               0                      0
 hold buffers, share of cell area     3,138, 4.71%           3,848, 5.24%
 SLVT share of cells                  8.5%                   3.4%
 static drop, VDD and VSS, TT         0.84%, 0.63%           24.4%, 22.7%
+sign-off drop, VDD and VSS           0.54%, 0.46%           not run
 sign-off setup, hold                 +23.0 ps, +12.2 ps     +32.9 ps, +8.5 ps
 ==================================== ====================== ======================
 
 The sign-off command passed electrical, slack and clocks on both levels, and
-placement, macros, grid and routing on the tile; the other groups were not
-run. The top is timed there by the tile's Liberty views, not flat.
+placement, macros, grid, routing, power and ir on the tile; the other groups
+were not run. The top is timed there by the tile's Liberty views, not flat.
+The tile's sign-off power at its workload is 70.8 mW.
 
 Every total negative slack is zero once routed, at every corner. The top's
 -9.8 ps after the tree is a tile's scan output through the spine to the top's
@@ -94,9 +96,9 @@ The top's drop analysis puts each tile's 171 mW at a single node at the
 tile's centre, and reads 24% on VDD. With the tiles' power left out, the
 spine's own 54 mW still reads 5.9%, against the top's 2.0% share, so the
 top's grid needs more straps or vias before sign-off. The tile's 0.84% takes
-every SRAM clocked on each cycle and a data activity of 0.2, not the
-workload's activity, which the tile's sign-off run will give.
+every SRAM clocked on each cycle and a data activity of 0.2, 171 mW in all;
+sign-off, at the workload's 70.8 mW, reads 0.54%.
 
-Not run: the remaining sign-off groups (drc, lvs, power and ir among them),
-flat timing of the top with the four tiles, and the top's layout groups. The
+Not run: the remaining sign-off groups (drc and lvs among them), flat timing
+of the top with the four tiles, and the top's layout, power and ir groups. The
 SRAM macros have no layout in the kit, so both GDS files leave them empty.
