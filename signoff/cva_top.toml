@@ -105,3 +105,20 @@ reason = "SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY alike, s
 [[retimed]]
 registers = ["u_output.u_softargmin.*"]
 reason = "synthesis merges the soft-argmin's valid stages, which are equal from reset on, into s4_valid; the equivalence checker proves the synthesized netlist equal to the RTL"
+
+# Planted faults, each undoing the fix of one serious design review finding
+[[fault]]
+patch = "tests/faults/first_pass_unloaded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fabric_reset_synchronized.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pending_access_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_open_after_reset.patch"
+fails = "bench"
