@@ -207,6 +207,10 @@ def build_cases():
     cases["top_switch"], notes["top_switch"], _ = top_case(rng, 2, 2, 1, kernel_sets=rows1_sets,
                                                                   distinct=True)
 
+    # five rows, so that every tile writes row 4 into the ring slot of row 0
+    rng = np.random.default_rng(20260)
+    cases["top_rows5"], notes["top_rows5"], _ = top_case(rng, 5, 1, 0)
+
     rng = np.random.default_rng(20256)
     cases["tile_strip0"], notes["tile_strip0"] = tile_case(rng, 3, 2, 0)
 
