@@ -66,12 +66,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=switch +seed=2",
       "+test=rows2",
+      "+test=rows5 +seed=6",
       "+test=passes4",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",

@@ -490,6 +490,8 @@ module cva_top_tb;
   int stall_at [4] = '{-1, -1, -1, -1};
   int stall_cycles = 0;
   int stall_left = 0;
+  int feed_limit = -1;
+  int take_limit = -1;
   bit frame_done = 1'b0;
   bit cost_taken = 1'b0;
   bit last_pending = 1'b0;
@@ -546,6 +548,15 @@ module cva_top_tb;
     return feed_index < frame_total ? in_words[feed_index] : ~in_words[0];
   endfunction
 
+  // A run may stop offering the frame's words at feed_limit
+  function automatic bit offer_word();
+    if (feed_index >= frame_total)
+      return 1'b1;
+    if (feed_limit >= 0 && feed_index >= feed_limit)
+      return 1'b0;
+    return random_below(100) >= gap_percent;
+  endfunction
+
   always @(negedge clk) begin : streams
     bit take_out;
 
@@ -568,6 +579,8 @@ module cva_top_tb;
       out_ready = 1'b0;
     end else if (stream_on && stall_hit(check_index)) begin
       stall_left = stall_cycles - 1;
+      out_ready = 1'b0;
+    end else if (take_limit >= 0 && check_index >= take_limit) begin
       out_ready = 1'b0;
     end else begin
       out_ready = random_below(100) >= stall_percent;
@@ -597,10 +610,10 @@ module cva_top_tb;
       cost_valid = 1'b0;
     end else if (cost_taken) begin
       feed_index++;
-      cost_valid = feed_index >= frame_total || random_below(100) >= gap_percent;
+      cost_valid = offer_word();
       cost_data = next_cost_word();
     end else if (!cost_valid) begin
-      cost_valid = feed_index >= frame_total || random_below(100) >= gap_percent;
+      cost_valid = offer_word();
       cost_data = next_cost_word();
     end
     cost_taken = cost_valid && cost_ready === 1'b1 && core_reset_age < 4;
@@ -632,6 +645,8 @@ module cva_top_tb;
     frame_total = frame_words * case_passes;
     feed_index = 0;
     check_index = 0;
+    feed_limit = -1;
+    take_limit = -1;
     frame_done = 1'b0;
     frame_done_time = 1.0e18;
     row1_cycle = 0;
@@ -736,6 +751,9 @@ module cva_top_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
+  // A mutant that also sends every west word on to the east bus survives: the
+  // east fork drops a word meant for no east tile, so only the timing of
+  // cost_ready changes, and the interface sets no bound on it.
   task automatic test_workload();
     real cycles_per_pixel;
     load_case("top_workload");
@@ -752,6 +770,11 @@ module cva_top_tb;
     $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
   endtask
 
+  // Two mutants of the pass change survive. Tile 0's busy flag always falls
+  // first, because its last result leaves three words ahead of the pass's last,
+  // and the kernel store's layer select moves only between passes, long after
+  // the 54-word broadcast of the pass has ended.
+  //
   // A frame after reset, then one after a set and pass-count change. The second
   // set is written while the first frame runs. The second frame meets random
   // cost gaps, and the output stalls for long at a row boundary, on both sides
@@ -815,12 +838,19 @@ module cva_top_tb;
       ahb_push(1'b1, kernel_address(0, 0, w, 1), next_set0[w][63:32], 3'd2, NONSEQ, 1'b1, high_ids[w]);
     end
 
-    // rst_n falls while a high half waits for the core, cost_valid high
+    // rst_n falls while a high half waits for the core, cost_valid high. CORE_RESET
+    // is set within three clk and four hclk cycles, and the write must then end
+    // without waiting for the core, with ERROR in two more hclk cycles.
     wait (waiting_high_half);
     #(period_ns * 0.4);
     rst_n = 1'b0;
+    id = waiting_id;
     $display("[%0t] rst_n falls at cost word %0d, result %0d, kernel word %0d waiting", $realtime, feed_index,
-             check_index, aq_addr[slot(waiting_id)][8:3]);
+             check_index, aq_addr[slot(id)][8:3]);
+    #(3.0 * period_ns + 7.0 * HCLK_NS);
+    if (aq_done <= id)
+      fail($sformatf("the high-half kernel write of word %0d still waits %0.1f ns after rst_n fell",
+                     aq_addr[slot(id)][8:3], $realtime - rst_fall_time));
     ahb_wait(high_ids[53]);
 
     // A high half that ended OKAY was written; the others are repeated later
@@ -938,6 +968,68 @@ module cva_top_tb;
       repeat (400) @(negedge clk);
       start_frame();
     end
+    finish_frame(128);
+  endtask
+
+  // A frame of the largest height, 800 rows, abandoned by a core reset once
+  // row 0 is out. Its first rows are those of top_rows2, and row 0 depends on
+  // rows 0 and 1 alone, so its results are that case's. The feed stops early in
+  // row 2, so no result of row 1 can be complete. A frame of top_rows1 follows.
+  task automatic test_tall_abandoned();
+    load_case("top_rows2");
+    write_layers(case_set, 1);
+    case_rows = 800;
+    ahb_write(REG_CONFIG, {case_config[0][31:10], 10'd800}, OKAY, "CONFIG with 800 rows");
+    ahb_write(REG_SHIFT, case_config[1], OKAY, "SHIFT write");
+    arm_streams();
+    feed_limit = 2 * COLS + 200;
+    take_limit = COLS;
+    gap_percent = 5;
+    stall_percent = 5;
+    start_frame();
+    wait (check_index >= take_limit && feed_index >= feed_limit);
+    repeat (300) @(negedge clk);
+    expect_status(1, 0, case_set, -1, "STATUS in the frame of 800 rows");
+    if (feed_index != feed_limit || check_index != take_limit)
+      fail($sformatf("%0d cost words taken and %0d results, expected %0d and %0d", feed_index, check_index,
+                     feed_limit, take_limit));
+
+    // Words stay offered from the reset on, and none may be taken before a new START
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    $display("[%0t] rst_n falls in the frame of 800 rows", $realtime);
+    wait (core_reset_age >= 5);
+    feed_limit = -1;
+    take_limit = -1;
+    wait (core_reset_age >= 24);
+    expect_status(-1, 1, -1, -1, "STATUS in the core reset of the 800-row frame");
+    core_reset_rise();
+    wait_core_ready(1'b0);
+    repeat (400) @(negedge clk);
+
+    gap_percent = 0;
+    stall_percent = 0;
+    load_case("top_rows1");
+    write_layers(case_set, 1);
+    program_case();
+    arm_streams();
+    start_frame();
+    finish_frame(128);
+  endtask
+
+  // Five rows, so that each tile writes row 4 into the ring slot of row 0. The
+  // input is never idle, and the output stalls for long in row 1, which reads
+  // row 0 for the last time, and on both sides of row ends.
+  task automatic test_rows5();
+    load_case("top_rows5");
+    write_layers(case_set, case_passes);
+    program_case();
+    stall_percent = 10;
+    stall_cycles = 4000;
+    stall_at = '{COLS + 300, 2 * COLS - 1, 3 * COLS, 5 * COLS - 1};
+    arm_streams();
+    start_frame();
     finish_frame(128);
   endtask
 
@@ -1179,10 +1271,14 @@ module cva_top_tb;
     ahb_write(kernel_address(0, 0, word + 3, 1), ~good[63:32], ERROR, "high half to the replaced address");
     ahb_write(kernel_address(0, 0, word + 2, 1), good[63:32], OKAY, "high half of the replacing word");
 
-    // Frame 1: the held set and START are refused, CONFIG, SHIFT and the other set may be written
+    // Frame 1: the held set and START are refused, CONFIG, SHIFT and the other set may be written.
+    // A low half written before the START is still held after it.
     program_case();
+    ahb_write(kernel_address(1, 3, 9, 0), 32'h3C3C3C3C, OKAY, "low half before a START");
     arm_streams();
     start_frame();
+    expect_status_low_held(1'b1, "after a START");
+    ahb_write(kernel_address(1, 3, 9, 1), 32'hC3C3C3C3, OKAY, "high half of a low half held across a START");
     wait (feed_index >= 300);
     good = case_kernel[0][5];
     ahb_write(kernel_address(1, 2, 7, 0), 32'h55AA55AA, OKAY, "low half to the other set in a frame");
@@ -1252,7 +1348,11 @@ module cva_top_tb;
       "switch": test_switch();
       "rows2": run_case("top_rows2", 128);
       "passes4": run_case("top_passes4", 128);
-      "core_reset": test_core_reset();
+      "rows5": test_rows5();
+      "core_reset": begin
+        test_core_reset();
+        test_tall_abandoned();
+      end
       "fabric_reset": test_fabric_reset();
       "errors": test_errors();
       default: fail($sformatf("unknown test '%s'", test_name));
