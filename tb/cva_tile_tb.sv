@@ -310,6 +310,10 @@ module cva_tile_tb;
              check_index);
   endtask
 
+  // Two control mutants at the row change survive, because the logic they
+  // touch is redundant. The last base word of a row arrives some hundred cycles
+  // before its last pixel, so the idle check before the next row never meets a
+  // fetch in flight, and last_pixel is already clear while a row is awaited.
   task automatic run_case(input string name, input int kernel_gap);
     load_case(name);
     write_layer(0, kernel_gap);
@@ -320,7 +324,9 @@ module cva_tile_tb;
     repeat (50) @(negedge clk);
   endtask
 
-  // Reset in mid-pass, then the whole pass again
+  // Reset in mid-pass, then the whole pass again. A mutant that drops the reset
+  // of the base window's column counter survives: each row clears the counter
+  // when it is prepared, and nothing reads it before.
   task automatic test_reset();
     load_case("tile_strip3");
     write_layer(0, 0);
