@@ -63,6 +63,7 @@ The top's mutants passed (the writer fix was in the tree by then), as did its
 bench, gate-level runs, timing at every corner (setup +19.0 ps, hold +8.4 ps)
 and clocks. Its power and drop checks passed too, but they show little yet:
 the drop analysis fed the grid at its M8 pins rather than at the plan's bumps,
-and the power figure, 8.5 mW, holds the spine alone, because no run of the
-tile had judged that tile GDS. Both stay open until the top is fed at its
+and the power figure, 8.5 mW, holds the spine alone. The tile's Liberty
+carries no power, and sign-off takes a hardened block's power from the
+block's own run, of which there was none yet for that tile GDS. Both stay open until the top is fed at its
 bumps and carries the tiles' own power (review case C1).
