@@ -4,7 +4,7 @@
 
 SIGNOFF ?= signoff
 CI_SIGNOFF := $(BUILD)/signoff
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-early ci-route
 
