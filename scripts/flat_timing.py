@@ -72,6 +72,18 @@ def main():
                       f"in {part} have no parasitics")
                 failed = True
 
+    print(f"\n{'corner':<6} {'mode':<6} {'clock':<6} {'min':>7} {'max':>7} {'spread':>7}  (ps, all sinks)")
+    for run in runs:
+        clocks = {key[len("latency_"):]: value for key, value in run.items() if key.startswith("latency_")}
+        if not clocks:
+            sys.exit(f"flat_timing: {run['file']} has no clock latency")
+        for clock, value in sorted(clocks.items()):
+            if value == "ideal":
+                print(f"{run['corner']:<6} {run['mode']:<6} {clock:<6} ideal")
+                continue
+            low, high, spread = (float(number) for number in value.split())
+            print(f"{run['corner']:<6} {run['mode']:<6} {clock:<6} {low:>7.1f} {high:>7.1f} {spread:>7.1f}")
+
     for run in runs:
         for check in ("setup", "hold"):
             print(f"\nworst {check} paths, {run['corner']} {run['mode']}:")

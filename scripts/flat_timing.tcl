@@ -96,6 +96,21 @@ foreach part [concat top $tiles] {
   puts $handle "coverage_$part $drivers($part) $bare($part)"
 }
 
+# Insertion delay and spread of each clock over every sink of both levels,
+# macros included, which sign-off counts for one level only
+foreach clock [all_clocks] {
+  set name [get_property $clock full_name]
+  if {!$::env(PROPAGATED)} {
+    puts $handle "latency_$name ideal"
+    continue
+  }
+  with_output_to_variable text {report_clock_latency -clock $clock -digits 1}
+  if {![regexp {([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $text -> low high spread]} {
+    error "flat_timing: no latency of clock $name"
+  }
+  puts $handle "latency_$name $low $high $spread"
+}
+
 foreach {check kind} {setup max hold min} {
   puts $handle "worst_$check [sta::worst_slack -$kind]"
   puts $handle "tns_$check [sta::total_negative_slack -$kind]"
