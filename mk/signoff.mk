@@ -19,3 +19,9 @@ signoff-tile: route-tile views-tile
 
 signoff-top: signoff-tile route-top views-top
 	$(SIGNOFF) run signoff/cva_top.toml -j 6 || echo "cva_top sign-off" >> $(SIGNOFF_FAILED)
+
+# Bump feeds of the top for sign-off's drop analysis, from its routed outline
+# and M9 straps; rerun after a change of either and commit the result
+.PHONY: bumps
+bumps: $(BUILD)/cva_top/9_eco.def scripts/bumps.py
+	$(PYTHON) scripts/bumps.py $< --out signoff/cva_top.bumps.toml

@@ -1,5 +1,5 @@
 # Reacher-CVA top: four tiles around the spine
-include = "signoff/cva_top.limits.toml"
+include = ["signoff/cva_top.limits.toml", "signoff/cva_top.bumps.toml"]
 design = "designs/cva_top.json"
 
 # Kernel store macros at the top, row-buffer and kernel macros in the tiles

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Write the top's bump feeds for sign-off's drop analysis from its routed DEF."""
+
+import argparse
+import math
+import re
+import sys
+
+NETS = ("VDD", "VSS")
+
+
+def read_def(path, layer):
+    """Die box and the straps of each supply net on one layer, in um."""
+    units = die = None
+    straps = {net: [] for net in NETS}
+    net = None
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                die = [float(value) for value in re.findall(r"-?\d+", line)]
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                    continue
+                wire = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+                                 r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", line)
+                if net in straps and wire and wire.group(1) == layer:
+                    width = float(wire.group(2))
+                    x1, y1 = float(wire.group(3)), float(wire.group(4))
+                    x2 = x1 if wire.group(5) == "*" else float(wire.group(5))
+                    y2 = y1 if wire.group(6) == "*" else float(wire.group(6))
+                    straps[net].append([value / units for value in (width, x1, y1, x2, y2)])
+    if units is None or die is None or len(die) != 4:
+        sys.exit(f"bumps: {path} has no UNITS or DIEAREA")
+    return [value / units for value in die], straps
+
+
+def lattice(low, high, step, pad):
+    """Centres on a step that fit pads inside [low, high], centred on the span."""
+    count = int(math.floor((high - low - pad) / step + 1e-9)) + 1
+    start = low + (high - low - (count - 1) * step) / 2
+    return [start + index * step for index in range(count)]
+
+
+def feed_points(centre, pad, straps, step):
+    """Points on every strap that runs under the pad, one strap width apart."""
+    half = pad / 2
+    points = []
+    for width, x1, y1, x2, y2 in straps:
+        vertical = x1 == x2
+        across, along_low, along_high = (x1, min(y1, y2), max(y1, y2)) if vertical else (y1, min(x1, x2), max(x1, x2))
+        centre_across, centre_along = (centre[0], centre[1]) if vertical else (centre[1], centre[0])
+        if abs(across - centre_across) > half - width / 2:
+            continue
+        low = max(centre_along - half, along_low) + width / 2
+        high = min(centre_along + half, along_high) - width / 2
+        count = int(math.floor((high - low) / (step or width) + 1e-9)) + 1 if high >= low else 0
+        spacing = (high - low) / (count - 1) if count > 1 else 0.0
+        for index in range(count):
+            along = low + index * spacing
+            points.append((across, along) if vertical else (along, across))
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="routed DEF of the top")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--step", type=float, default=0.0, help="feed point spacing along a strap, um (default: strap width)")
+    args = parser.parse_args()
+
+    die, straps = read_def(args.def_file, args.layer)
+    for net in NETS:
+        if not straps[net]:
+            sys.exit(f"bumps: {args.def_file} has no {net} straps on {args.layer}")
+
+    # Staggered field
+    # VDD sits on a square grid of the bump pitch and VSS on the same grid
+    # shifted half a pitch in x and y, so every column of bumps holds one rail.
+    half = args.pitch / 2
+    columns = lattice(die[0], die[2], half, args.pad)
+    rows = lattice(die[1], die[3], half, args.pad)
+    bumps = {net: [] for net in NETS}
+    for column, x in enumerate(columns):
+        for row, y in enumerate(rows):
+            if column % 2 == row % 2:
+                bumps["VSS" if column % 2 else "VDD"].append((x, y))
+
+    # Feed points
+    sources = {}
+    bare = []
+    for net in NETS:
+        sources[net] = []
+        for centre in bumps[net]:
+            points = feed_points(centre, args.pad, straps[net], args.step)
+            if not points:
+                bare.append(f"{net} at ({centre[0]:.3f}, {centre[1]:.3f})")
+            sources[net].extend(points)
+    if bare:
+        sys.exit(f"bumps: no {args.layer} strap of its rail under {len(bare)} pads: {', '.join(bare[:5])}")
+
+    lines = [
+        f"# Generated by scripts/bumps.py (make bumps) from the routed top's outline and {args.layer} straps; do not edit",
+        f"# Die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um; {args.pad:g} um pads, {args.pitch:g} um pitch a rail,"
+        " VSS offset half a pitch in x and y",
+    ]
+    for net in NETS:
+        lines.append(f"# {net}: {len(bumps[net])} bumps, {len(sources[net])} feed points")
+    lines += ["", "[power.sources]"]
+    for net in NETS:
+        lines.append(f"{net} = [")
+        lines += [f'  ["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in sources[net]]
+        lines.append("]")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for net in NETS:
+        print(f"{net}: {len(bumps[net])} bumps, {len(sources[net])} feed points")
+
+
+if __name__ == "__main__":
+    main()
