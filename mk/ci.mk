@@ -1,6 +1,7 @@
 # Continuous integration: the bench at each level, the flow at full size
 # through routing, the floorplan and netlist checks, the early sign-off of
-# each placed level, and the routed levels held to slack and router markers.
+# each placed level, the routed levels held to slack and router markers, and
+# the last netlist of each level proved equal to the RTL.
 
 SIGNOFF ?= signoff
 CI_SIGNOFF := $(BUILD)/signoff
@@ -8,7 +9,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-early ci-route
 
-ci: ci-bench route views check-floorplan ci-route ci-early checks
+ci: ci-bench route views check-floorplan ci-route ci-early checks eq-route-tile eq-route-top
 
 ci-bench:
 	$(SIGNOFF) run signoff/cva_tile.toml --only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF)/ci-bench-cva_tile
