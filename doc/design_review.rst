@@ -25,7 +25,9 @@ went into the plan, and the test or run that covers it, with its result.
        the first pass starts; in pass p it sends layer p+1 only while
        p < P-1.
      - Top bench ``test=switch``: a one-row frame with set 0 and P = 1 right
-       after reset, then a two-row frame with set 1 and P = 2.
+       after reset, then a two-row frame with set 1 and P = 2. The bench fails
+       with the planted fault ``tests/faults/first_pass_unloaded.patch`` at the
+       first result word of a run.
      - passes
    * - R2
      - A two-flop synchronizer on hresetn keeps the slave in reset for two
@@ -34,7 +36,8 @@ went into the plan, and the test or run that covers it, with its result.
      - hresetn is released on hclk, timed as an hclk input and used directly
        as the fabric's synchronous reset.
      - Top bench ``test=fabric_reset``: a write and a read in the first hclk
-       cycle after hresetn rises.
+       cycle after hresetn rises. The bench fails with the planted fault
+       ``tests/faults/fabric_reset_synchronized.patch``, which loses that write.
      - passes
    * - R3
      - Toggle handshakes with reset registers invent, repeat or lose
@@ -45,7 +48,9 @@ went into the plan, and the test or run that covers it, with its result.
        access with ERROR once it sees the core in reset.
      - Top bench ``test=core_reset`` and ``test=fabric_reset``: each reset
        alone in mid-frame and during a high-half kernel write, with the
-       outcome of the interface document's table.
+       outcome of the interface document's table. The bench fails with the
+       planted fault ``tests/faults/pending_access_kept.patch``, whose high
+       half still waits 22 ns after rst_n fell.
      - passes
    * - R4
      - A fixed-order merge with one- or two-entry result FIFOs lets each
@@ -127,5 +132,7 @@ went into the plan, and the test or run that covers it, with its result.
        handshake and starts one frame; cost_ready stays low after a reset and
        between frames until it arrives.
      - Top bench ``test=core_reset``: no cost word is taken after a core reset
-       until a new START, with cost_valid held high.
+       until a new START, with cost_valid held high. The bench fails with the
+       planted fault ``tests/faults/port_open_after_reset.patch``, which takes
+       a cost word right after the reset.
      - passes
