@@ -132,7 +132,11 @@ shift       both   10 ns      scan shift, both clocks from the tester
 
 clk and hclk are asynchronous. rst_n is asynchronous at its port. Two flops
 synchronize it in the clk domain, and the result is the synchronous reset of
-every core register; the tiles take it through a registered fan-out.
+every core control register; the tiles take it through a registered fan-out.
+Data registers that a valid bit qualifies (pixel, product, accumulator and
+FIFO words) have no reset, which saves a reset term on about 9,000 flops and
+lets their clock gates stay shut during reset. No control output depends on
+them, which our four-state reset simulation checks on each netlist.
 hresetn is released synchronously to hclk, as AHB-Lite requires, so it is
 timed as an hclk input within the AHB budget and used directly as the
 synchronous reset of every fabric register. A synchronizer on it would keep
@@ -195,7 +199,9 @@ total, before clock skew                          595
 
 That leaves about 75 ps. The macro clock pins hang on their own branch of
 the tree, about 50 ps ahead of the register tree at the slow corner (about
-27 ps at the fast corner). That costs the gather path 50 ps of its margin
+27 ps at the fast corner). The built trees come to about 43 ps at the slow
+corner and 16 ps at the fast one, because the branch already starts at the
+clock port's own net; hold repair makes up the rest at the macro inputs. That costs the gather path 50 ps of its margin
 but covers most of the macros' 50 ps input hold, which would otherwise need
 about five buffers on each of the 74 inputs of every macro. We budget one
 hold buffer per macro input at the fast corner: 26 x 74 = 1,924 buffers a
