@@ -134,7 +134,7 @@ clk and hclk are asynchronous. rst_n is asynchronous at its port. Two flops
 synchronize it in the clk domain, and the result is the synchronous reset of
 every core control register; the tiles take it through a registered fan-out.
 Data registers that a valid bit qualifies (pixel, product, accumulator and
-FIFO words) have no reset, which saves a reset term on about 9,000 flops and
+FIFO words) have no reset, which saves a reset term on most of the flops and
 lets their clock gates stay shut during reset. No control output depends on
 them, which our four-state reset simulation checks on each netlist.
 hresetn is released synchronously to hclk, as AHB-Lite requires, so it is
