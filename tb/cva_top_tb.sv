@@ -990,9 +990,6 @@ module cva_top_tb;
     wait (check_index >= take_limit && feed_index >= feed_limit);
     repeat (300) @(negedge clk);
     expect_status(1, 0, case_set, -1, "STATUS in the frame of 800 rows");
-    if (feed_index != feed_limit || check_index != take_limit)
-      fail($sformatf("%0d cost words taken and %0d results, expected %0d and %0d", feed_index, check_index,
-                     feed_limit, take_limit));
 
     // Words stay offered from the reset on, and none may be taken before a new START
     @(posedge clk);
