@@ -938,6 +938,35 @@ module cva_top_tb;
         fail("STATUS.CORE_RESET did not show a core reset of two clk cycles");
     end
 
+    // START whose request is high across a core reset of two clk cycles. rst_n
+    // falls 3 ns into the wait state, after the request has risen, and the core
+    // is out of reset before the fabric sees CORE_RESET and ends the START with
+    // ERROR. The core must not act on the request that it finds high.
+    @(negedge clk);
+    stream_on = 1'b0;
+    ahb_push(1'b1, REG_CTRL, 32'h1, 3'd2, NONSEQ, 1'b1, id);
+    wait (waiting_id == id);
+    #3.0;
+    rst_n = 1'b0;
+    #(2.0 * period_ns);
+    rst_n = 1'b1;
+    ahb_wait(id);
+    ahb_check(id, EITHER, "START across a short core reset");
+    do
+      ahb_read(REG_STATUS, status, OKAY, "STATUS after a START across a short core reset");
+    while (status[1] !== 1'b0);
+    $display("[%0t] START across a short core reset: %s, STATUS %08h", $realtime,
+             aq_error[slot(id)] ? "ERROR" : "OKAY", status);
+    if (aq_error[slot(id)] && status[0] === 1'b1)
+      fail("a START that ended with ERROR at a short core reset started a frame");
+    if (status[0] === 1'b1) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait (core_reset_age >= 24);
+      core_reset_rise();
+      wait_core_ready(1'b0);
+    end
+
     // START in flight at a second core reset: either ERROR and no frame, or OKAY and a frame if BUSY says so
     @(negedge hclk);
     #0.01;
