@@ -67,7 +67,9 @@ went into the plan, and the test or run that covers it, with its result.
      - moderate
      - Rows -1 and H are zero, and row H-1 is computed without further input.
      - Top bench: frames of 1 (``test=switch``, ``test=passes4``), 2
-       (``test=rows2``) and 4 rows (``test=workload``); the model at 800 rows.
+       (``test=rows2``), 4 (``test=workload``) and 5 rows (``test=rows5``,
+       which wraps every tile's four-row ring), and a START with 800 rows
+       (``test=core_reset``); the model at 800 rows.
      - passes
    * - R6
      - "The other kernel set" was undefined before the next frame captured

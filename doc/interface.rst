@@ -175,7 +175,8 @@ frame's last pass has been taken at out_. CORE_RESET is 1 while the fabric
 sees the core in reset. HELD_SET names the set of the running frame and is
 valid while BUSY is 1. LOW_HELD is 1 while a kernel low word is held.
 
-CORE_RESET rises within four hclk cycles of the core entering reset. It is
+CORE_RESET rises, and BUSY falls, within four hclk cycles of the core entering
+reset. It is
 held in the core for 16 clk cycles after the core leaves reset, so that the
 fabric sees even the shortest reset, and falls within four hclk cycles after
 that.
@@ -189,7 +190,9 @@ Because the SRAMs have no write mask, a 64-bit word is written as two 32-bit
 writes, low half (haddr[2] = 0) first:
 
 - A low-half write holds its data and word address in the fabric, replacing
-  any low half held before, and ends OKAY at once.
+  any low half held before, and ends OKAY at once. Only another low-half
+  write, a high-half write to its word and a fabric reset change the held
+  low half; a START and a core reset leave it.
 - A high-half write to the word address of the held low half writes the
   whole word, {high, low}, into the store and clears LOW_HELD. It is held
   with wait states until the core has written the word.
