@@ -67,3 +67,29 @@ and the power figure, 8.5 mW, holds the spine alone. The tile's Liberty
 carries no power, and sign-off takes a hardened block's power from the
 block's own run, of which there was none yet for that tile GDS. Both stay open until the top is fed at its
 bumps and carries the tiles' own power (review case C1).
+
+Second sign-off of the tile
+---------------------------
+
+Runs ``tile-route-2`` and ``tile-route-2r``: ``signoff run`` on the routed
+tile of run ``route-2`` (commit ccd8f2e), which has the port buffers, the
+repaired scan_en tree and the writer fix. The first gave 27 passes and failed
+only ``record``, for want of runs/signoff.csv; the second, on the same saved
+layout with ``--record``, wrote the figures and ended::
+
+  N/A   record       12 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cva_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================ ============== ==============
+Figure                       tile-route-1   tile-route-2r
+============================ ============== ==============
+setup slack, SS              +19.4 ps       +23.0 ps
+hold slack, FF               +10.1 ps       +12.2 ps
+slew at SS                   99 pins over   met
+ports without a buffer       12             0
+mutants                      error          caught
+power at the workload        70.1 mW        70.8 mW
+static drop, VDD             0.53%          0.54%
+cell area                    5,550 um2      5,592 um2
+lines, branches covered      99.6%, 99.4%   99.6%, 99.4%
+============================ ============== ==============
