@@ -89,12 +89,6 @@ scheme = "qualified"
 from = ["u_ahb_slave.cmd_word", "u_ahb_slave.cmd_address", "u_ahb_slave.cmd_kernel"]
 reason = "command data held in the fabric, without reset, from before the request rises until the acknowledge falls; the core reads it only while its synchronized request is high"
 
-[[crossing]]
-scheme = "static"
-from = ["u_tile*.scan_out"]
-to = ["scan_out"]
-reason = "the tiles' chains pass straight to the top's scan ports and carry data only in shift, where the tester drives both clocks"
-
 # The slave tells transfers from IDLE and BUSY by htrans[1] alone
 [[allow]]
 what = "unread_input"
