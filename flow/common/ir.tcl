@@ -35,22 +35,35 @@ if {[info exists block_power]} {
   }
 }
 
-# The kit gives M8 and M9 no resistance, which stops the analysis; they get
-# their extraction rules' values.
-foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
-  set_layer_rc -layer $layer -resistance $resistance
+# The kit gives M8 and M9 no resistance, which stops the analysis. Sign-off
+# reads them at 0.4 ohm a square, like M7, so they get that here too.
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
 }
 
 # Sources
 # A block is fed at its own supply pins, on their highest layer. The top is
-# fed at its bumps, one rail's on a square grid and the other's half a pitch
-# over, each bump 16 um wide over M9.
+# fed at the bump feed points that sign-off takes, each a square of the strap
+# width on the strap under a pad.
 proc write_sources {net_name file} {
   set volts [expr {$net_name eq "VDD" ? $::supply : 0.0}]
   set handle [open $file w]
-  set bterm [$::block findBTerm $net_name]
   set count 0
-  if {$bterm ne "NULL" && [llength [$bterm getBPins]] > 0} {
+  if {[info exists ::bump_sources]} {
+    set in_net 0
+    set source [open $::bump_sources]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^(\w+) = \[} $line -> name]} {
+        set in_net [expr {$name eq $net_name}]
+      } elseif {$in_net && [regexp {^\s*\["\w+", ([-0-9.]+), ([-0-9.]+)\]} $line -> x y]} {
+        puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y $::m9_strap_width $volts]
+        incr count
+      }
+    }
+    close $source
+  } else {
+    set bterm [$::block findBTerm $net_name]
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
@@ -59,17 +72,11 @@ proc write_sources {net_name file} {
         incr count
       }
     }
-  } else {
-    set die [$::block getDieArea]
-    set shift [expr {$net_name eq "VDD" ? 0.0 : $::bump_pitch / 2}]
-    for {set x [expr {$::bump_pitch / 4 + $shift}]} {$x < [$die xMax] / double($::dbu)} {set x [expr {$x + $::bump_pitch}]} {
-      for {set y [expr {$::bump_pitch / 4 + $shift}]} {$y < [$die yMax] / double($::dbu)} {set y [expr {$y + $::bump_pitch}]} {
-        puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y $::bump_size $volts]
-        incr count
-      }
-    }
   }
   close $handle
+  if {$count == 0} {
+    error "ir: no sources for $net_name"
+  }
   return $count
 }
 

@@ -43,10 +43,10 @@ set m9_strap_pitch 12.8
 # each cycle (3.9 mW from its Liberty view at 1.45 GHz).
 set ir_activity 0.2
 set macro_clock_power 3.9e-3
-set bump_pitch 50.0
-set bump_size 16.0
-# Each tile draws what its own drop analysis found.
-set block_power {cva_tile 0.171}
+# The bumps' feed points are those that sign-off takes, and each tile draws
+# its own sign-off power (70.8 mW).
+set bump_sources signoff/cva_top.bumps.toml
+set block_power {cva_tile 0.0708}
 
 # Scan
 set scan_domains {clk 11 hclk 1}
