@@ -14,8 +14,21 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitc
   -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -offset [expr {$m8_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
-  -offset [expr {$m9_strap_pitch / 4}]
+
+# M9 under the bumps
+# The bumps stand on a 25 um lattice centred on the die, VDD in the even
+# columns and VSS in the odd ones, so a group of M9 straps runs under every
+# column and carries that column's rail alone.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set column_step [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(($die_width - $bump_pad) / $column_step + 1e-9)) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * $column_step) / 2}]
+foreach shift $m9_strap_shifts {
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch \
+    -spacing [expr {$column_step - $m9_strap_width}] -offset [expr {$first_column + $shift}]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078

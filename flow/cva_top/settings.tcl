@@ -29,14 +29,20 @@ set top_supply_layer M9
 
 # Power grid
 set tap_distance 25
+# Spine rails are tapped every 4.32 um, so that a clock buffer between
+# taps does not draw its current along the thin M1 and M2 rails.
 set m5_strap_width 0.216
-set m5_strap_pitch 8.64
+set m5_strap_pitch 4.32
 set m7_strap_width 0.544
 set m7_strap_pitch 8.64
 set m8_strap_width 1.6
 set m8_strap_pitch 10.8
-set m9_strap_width 1.6
-set m9_strap_pitch 12.8
+# Bumps on a 50 um pitch a rail with 16 um pads, and three M9 straps under
+# every column of them
+set bump_pitch 50.0
+set bump_pad 16.0
+set m9_strap_width 2.0
+set m9_strap_shifts {-6.0 0.0 6.0}
 
 # Drop analysis
 # Data toggles at a fifth of the cycles, and every SRAM runs its clock on
