@@ -177,9 +177,10 @@ valid while BUSY is 1. LOW_HELD is 1 while a kernel low word is held.
 
 CORE_RESET rises, and BUSY falls, within four hclk cycles of the core entering
 reset. It is
-held in the core for 16 clk cycles after the core leaves reset, so that the
-fabric sees even the shortest reset, and falls within four hclk cycles after
-that.
+held in the core for 31 clk cycles after the core leaves reset, so that the
+fabric sees even the shortest reset and has ended its pending access, and it
+falls within four hclk cycles after that. The core takes no START or kernel
+word before CORE_RESET has fallen in the core.
 
 Kernel window
 -------------

@@ -37,7 +37,7 @@ module cva_core_link
   logic [63:0] held_word;
   logic       armed;
   logic [2:0] delay;
-  logic [3:0] reset_count;
+  logic [4:0] reset_count;
 
   cva_sync u_req_sync (
     .clk      (clk),
@@ -53,7 +53,11 @@ module cva_core_link
       delay <= '0;
       cmd_ack <= 1'b0;
     end else begin
-      if (~req_sync) begin
+      // Armed only once the reset state has been shown long enough for the
+      // fabric to see it and drop any request it raised around the reset,
+      // so that such a request is never taken after the fabric ended it
+      // with ERROR.
+      if (~req_sync & (reset_count == '0)) begin
         armed <= 1'b1;
       end
       case (state)
@@ -101,14 +105,15 @@ module cva_core_link
   assign write_address = held_address[7:0];
   assign write_data = held_word;
 
-  // Reset state for the fabric, held for at least 16 cycles so that the
-  // fabric sees even a short core reset
+  // Reset state for the fabric, held for 31 cycles after the reset, so that
+  // the fabric sees even a short core reset and has ended and dropped its
+  // pending request before the core arms
   always_ff @(posedge clk) begin
     if (reset) begin
       reset_count <= '1;
       reset_status <= 1'b1;
     end else begin
-      reset_count <= reset_count - 4'(reset_count != '0);
+      reset_count <= reset_count - 5'(reset_count != '0);
       reset_status <= reset_count != '0;
     end
   end
