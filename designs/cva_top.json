@@ -76,7 +76,8 @@
       "+test=passes4",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",
-      "+test=errors +seed=5"
+      "+test=errors +seed=5",
+      "+test=start_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -116,3 +116,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/port_open_after_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/armed_before_reset_status.patch"
+fails = "bench"

@@ -243,14 +243,14 @@ module cva_top_tb;
     realtime clear_by;
     in_reset = rst_fall_time > rst_rise_time;
     set_by = rst_fall_time + 3.0 * period_ns + 4.0 * HCLK_NS;
-    held_until = in_reset ? 1.0e18 : rst_rise_time + 18.0 * period_ns;
-    clear_by = rst_rise_time + 19.0 * period_ns + 4.0 * HCLK_NS + 0.1;
+    held_until = in_reset ? 1.0e18 : rst_rise_time + 33.0 * period_ns;
+    clear_by = rst_rise_time + 34.0 * period_ns + 4.0 * HCLK_NS + 0.1;
     if (at >= set_by && at <= held_until && flag !== 1'b1)
       fail($sformatf("STATUS.CORE_RESET clear %0.1f ns after rst_n fell and %0.1f ns after it rose",
                      at - rst_fall_time, at - rst_rise_time));
     if (!in_reset && at >= clear_by && flag !== 1'b0)
       fail($sformatf("STATUS.CORE_RESET still set %0.1f ns after rst_n rose", at - rst_rise_time));
-    if (in_reset && at < rst_fall_time + 2.0 * period_ns && at >= rst_rise_time + 19.0 * period_ns +
+    if (in_reset && at < rst_fall_time + 2.0 * period_ns && at >= rst_rise_time + 34.0 * period_ns +
         4.0 * HCLK_NS + 0.1 && flag !== 1'b0)
       fail("STATUS.CORE_RESET set before the core can be in reset");
   endtask
@@ -809,6 +809,40 @@ module cva_top_tb;
 
   // Core reset in mid-row while a high-half kernel write waits for the core,
   // then a START in flight at a second core reset
+  // START against a short core reset
+  // A START whose request rises around a two-cycle core reset, the reset
+  // stepped by 0.1 ns over 12 ns of the wait state. A START that ends with
+  // ERROR must start no frame (the interface document's reset table).
+  task automatic test_start_sweep();
+    int id;
+    load_case("top_rows1");
+    write_layers(case_set, 1);
+    program_case();
+    for (int k = 0; k < 120; k++) begin
+      hclk_idle(2);
+      ahb_push(1'b1, REG_CTRL, 32'h1, 3'd2, NONSEQ, 1'b1, id);
+      wait (aq_issued > id);
+      #(0.1 * k);
+      rst_n = 1'b0;
+      #(2.0 * period_ns);
+      rst_n = 1'b1;
+      ahb_wait(id);
+      do begin
+        ahb_read(REG_STATUS, status, OKAY, "STATUS after a short reset");
+      end while (status[1] !== 1'b0);
+      if (aq_error[slot(id)] && status[0]) begin
+        fail($sformatf("a START that ended with ERROR at a core reset %0.1f ns into its wait state started a frame", 0.1 * k));
+      end
+      if (status[0]) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait (core_reset_age >= 30);
+        core_reset_rise();
+        wait_core_ready(1'b0);
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [63:0] next_set0 [0:255];
     int low_ids [27:53];
@@ -1381,6 +1415,7 @@ module cva_top_tb;
       end
       "fabric_reset": test_fabric_reset();
       "errors": test_errors();
+      "start_sweep": test_start_sweep();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
