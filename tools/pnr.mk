@@ -12,7 +12,7 @@ layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
 
 .SECONDEXPANSION:
 
-$(BUILD)/%/1_floorplan.odb $(BUILD)/%/1_floorplan.def: $$(LAYOUT_NETLIST_$$*) $$(LAYOUT_LEFS_$$*) \
+$(BUILD)/%/1_floorplan.odb $(BUILD)/%/1_floorplan.def: $$(LAYOUT_NETLIST_$$*) $$(LAYOUT_LEFS_$$*) $$(LAYOUT_LIBS_$$*) \
     flow/common/setup.tcl flow/common/floorplan.tcl flow/$$*/settings.tcl flow/$$*/floorplan.tcl flow/$$*/pdn.tcl
 	$(call layout_stage,$*,common/floorplan.tcl)
 
