@@ -115,8 +115,9 @@ went into the plan, and the test or run that covers it, with its result.
      - Tile supply pins are short M6 pieces at the top's feed points, at most
        10 um apart; wide straps on M5; clocks of idle macros gated.
      - The drop analysis of sign-off at both levels. Run ``tile-route-1``:
-       0.53% in the tile, against its share of 1.0%.
-     - tile passes; top open
+       0.53% in the tile, against its share of 1.0%. Run ``grid-3``: 0.31%
+       at the top, fed at its bumps, against its share of 2.0%.
+     - passes
    * - C1
      - The top's drop analysis has no current for the tiles, so it passes a
        mesh that drops about 4.5% with their 400 mW.
@@ -124,8 +125,9 @@ went into the plan, and the test or run that covers it, with its result.
      - The top's analysis takes each tile's power from the tile's own
        sign-off run and draws it at the tile's M6 supply pins.
      - The power and drop checks of the top's sign-off run, whose total must
-       hold four tiles and the top's logic.
-     - open
+       hold four tiles and the top's logic. Run ``grid-3``: 291.9 mW, of
+       which 283.1 mW are the four tiles at 70.8 mW each.
+     - passes
    * - C2
      - Nothing defines what starts a frame, so after a core reset in mid-frame
        the next pixel is taken as row 0, column 0.

@@ -287,7 +287,7 @@ Each 256x64 macro counts 1.4 mW and each 128x64 macro 0.9 mW in the drop
 analysis, on top of the macro's own Liberty power, which is 1.345 pJ on each
 clock edge, 3.9 mW with the clock running at 1.45 GHz. Gating the clocks of
 idle macros therefore matters for power as well as for the analysis. A tile
-draws roughly 100 mW.
+draws 70.8 mW in its sign-off workload run.
 
 The 3% static drop per rail is shared between the levels, because their
 drops add: 1.0% inside a tile, fed at its M6 pins, and 2.0% at the top, fed at
@@ -298,8 +298,41 @@ minimum-width straps on the free tracks, so the tile's M6 straps are many and
 narrow and its wide straps are on M5. The tile's supply pins are short pieces
 of its M6 straps at the points where the top lands its M7 via stacks, no more
 than 10 um apart, so that the tile's own analysis includes the M6 straps
-between them. The top's sources are flip-chip bumps on a 50 um pitch per
-rail, VDD and VSS interleaved, with 16 um pads over M9.
+between them.
+
+The top's sources are flip-chip bumps on a 50 um pitch per rail, with 16 um
+pads over M9. They form a checkerboard: VDD sits on a 50 um square grid and
+VSS on the same grid shifted by 25 um in x and y, so every column of bumps
+carries one rail. The field is centred on the die with as many 25 um columns
+and rows as hold whole pads, 19 by 15 on the 477.384 x 375.84 um die, which
+gives 80 VDD and 63 VSS bumps. ``make bumps`` (scripts/bumps.py) writes them
+from the routed outline into signoff/cva_top.bumps.toml, each bump as feed
+points one strap width apart on the M9 straps of its rail under its pad.
+
+The top's grid follows the bumps:
+
+=========== ============================ ==========================================
+Layer       Straps                       Purpose
+=========== ============================ ==========================================
+M9          three of 2.0 um, 6 um apart, under every column of bumps, each pad on
+            every 25 um                  three straps of its own rail
+M8          1.6 um, 10.8 um pitch        spreads the current across the columns
+M7          0.544 um, 8.64 um pitch      over the tiles, on every M6 supply pin
+M5          0.216 um, 4.32 um pitch      in the spine and channel, taps the M1
+                                         and M2 rails
+=========== ============================ ==========================================
+
+The spine's M1 and M2 rails are 18 nm wide. With M5 taps 8.64 um apart, a
+clock buffer 8 um from the nearest tap, at the end of a rail beside a kernel
+macro, was 6.6 mV down, most of it along its rail. With taps every 4.32 um
+the worst cell of the spine is 2.1 mV down in all.
+
+With the workload's activity, sign-off counts 291.9 mW at the top: the four
+tiles at 70.8 mW each (283.1 mW), the two kernel macros at 3.1 mW together and
+5.7 mW of the top's own cells. That is 0.42 A on each rail, about 5.2 mA for a
+VDD bump and 6.6 mA for a VSS bump. Sign-off reads a worst drop of 0.31% on
+VDD and 0.26% on VSS against the top's 2.0%. The top's drop at the tiles' pins
+is at most 0.9 mV (0.13%), so a tile's worst cell sees about 0.67% in all.
 
 Sign-off setup
 --------------
