@@ -19,4 +19,8 @@ route-1      cva_tile  clock tree       +13.5    0       +10.0   n/a       n/a  
 route-1      cva_tile  ECO              +18.7    0       +13.2   0         0     5,586      first-route.rst
 route-1      cva_top   clock tree       -9.8     -15.0   +6.5    n/a       n/a   5,588      first-route.rst
 route-1      cva_top   ECO              +38.4    0       +8.9    0         0     5,750      first-route.rst
+grid-2       cva_top   clock tree       +2.7     0       +7.3    n/a       n/a   5,592      top-grid.rst
+grid-2       cva_top   ECO              +32.4    0       +8.0    0         0     5,723      top-grid.rst
+grid-3       cva_top   clock tree       -34.0    -71.5   +7.8    n/a       n/a   5,532      top-grid.rst
+grid-3       cva_top   ECO              +20.1    0       +8.9    0         0     5,727      top-grid.rst
 ============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
