@@ -8,19 +8,22 @@ capacity (its estimate at placement). Area is standard-cell area without
 fill, taps or macros. The record named in the last column gives the paths,
 the diagnosis and the fix.
 
-============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
-Run          Level     Stage            WNS      TNS     Hold    Overflow  DRC   Area um2   Record
-============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
-synth-1      cva_tile  synthesis        +3 est.  0       n/a     n/a       n/a   4,546      first-synthesis.rst
-synth-1      cva_top   synthesis        -7 est.  n/a     n/a     n/a       n/a   4,204      first-synthesis.rst
-place-1      cva_tile  detailed place   +31.5    0       n/a     711 est.  n/a   5,159      first-placement.rst
-place-1      cva_top   detailed place   +19.2    0       n/a     1 est.    n/a   5,266      first-placement.rst
-route-1      cva_tile  clock tree       +13.5    0       +10.0   n/a       n/a   5,444      first-route.rst
-route-1      cva_tile  ECO              +18.7    0       +13.2   0         0     5,586      first-route.rst
-route-1      cva_top   clock tree       -9.8     -15.0   +6.5    n/a       n/a   5,588      first-route.rst
-route-1      cva_top   ECO              +38.4    0       +8.9    0         0     5,750      first-route.rst
-grid-2       cva_top   clock tree       +2.7     0       +7.3    n/a       n/a   5,592      top-grid.rst
-grid-2       cva_top   ECO              +32.4    0       +8.0    0         0     5,723      top-grid.rst
-grid-3       cva_top   clock tree       -34.0    -71.5   +7.8    n/a       n/a   5,532      top-grid.rst
-grid-3       cva_top   ECO              +20.1    0       +8.9    0         0     5,727      top-grid.rst
-============ ========= ================ ======== ======= ======= ========= ===== ========== ==========================
+============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
+Run           Level    Stage          WNS     TNS   Hold  Overflow DRC     Area um2 Record
+============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
+synth-1       cva_tile synthesis      +3 est. 0     n/a   n/a      n/a     4,546    first-synthesis.rst
+synth-1       cva_top  synthesis      -7 est. n/a   n/a   n/a      n/a     4,204    first-synthesis.rst
+place-1       cva_tile detailed place +31.5   0     n/a   711 est. n/a     5,159    first-placement.rst
+place-1       cva_top  detailed place +19.2   0     n/a   1 est.   n/a     5,266    first-placement.rst
+route-1       cva_tile clock tree     +13.5   0     +10.0 n/a      n/a     5,444    first-route.rst
+route-1       cva_tile ECO            +18.7   0     +13.2 0        0       5,586    first-route.rst
+route-1       cva_top  clock tree     -9.8    -15.0 +6.5  n/a      n/a     5,588    first-route.rst
+route-1       cva_top  ECO            +38.4   0     +8.9  0        0       5,750    first-route.rst
+grid-2        cva_top  clock tree     +2.7    0     +7.3  n/a      n/a     5,592    top-grid.rst
+grid-2        cva_top  ECO            +32.4   0     +8.0  0        0       5,723    top-grid.rst
+grid-3        cva_top  clock tree     -34.0   -71.5 +7.8  n/a      n/a     5,532    top-grid.rst
+grid-3        cva_top  ECO            +20.1   0     +8.9  0        0       5,727    top-grid.rst
+drc-fix-1     cva_top  ECO            +24.8   0     +6.7  0        0       6,015    top-signoff.rst
+tile-route-2r cva_tile sign-off       +23.0   0     +12.2 n/a      0       5,592    first-signoff.rst
+top-route-3r  cva_top  sign-off       +12.6   0     +8.4  n/a      2 rules 5,727    top-signoff.rst
+============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

@@ -11,3 +11,17 @@ cva_tile,setup_slack_ns,0.022959
 cva_tile,synth_cells,30126
 cva_tile,timed_endpoints,29870
 cva_tile,wire_length_um,423021
+cva_top,bench_cycles_per_pixel,13.522
+cva_top,cell_area_um2,5726.88
+cva_top,core_area_um2,179153
+cva_top,die_area_um2,179420
+cva_top,excepted_endpoints,480
+cva_top,exceptions,14
+cva_top,hold_slack_ns,0.008442
+cva_top,max_delays_ns,0.68966
+cva_top,period_ns,0.68966
+cva_top,power_mw,291.854
+cva_top,setup_slack_ns,0.012586
+cva_top,synth_cells,25253
+cva_top,timed_endpoints,44832
+cva_top,wire_length_um,450723
