@@ -26,4 +26,5 @@ grid-3        cva_top  ECO            +20.1   0     +8.9  0        0       5,727
 drc-fix-1     cva_top  ECO            +24.8   0     +6.7  0        0       6,015    top-signoff.rst
 tile-route-2r cva_tile sign-off       +23.0   0     +12.2 n/a      0       5,592    first-signoff.rst
 top-route-3r  cva_top  sign-off       +12.6   0     +8.4  n/a      2 rules 5,727    top-signoff.rst
+flat-r3       cva_top  flat timing    +12.4   0     +8.9  n/a      n/a     n/a      top-signoff.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

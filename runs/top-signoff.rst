@@ -27,6 +27,11 @@ as the 1.6 um M8 strap, and M6 may be at most 0.64 um wide. The two M5
 markers are a patch the router drew on M5 beside tile 3's res_data[18] pin,
 inside the tile's port band.
 
+Run ``flat-r3``, our own flat timing of the same top with its four tiles
+(``make checks``), read setup +12.4 ps at SS and hold +8.9 ps at FF in the
+functional mode, and the scan shift and reset simulations passed on both
+levels' final netlists.
+
 Run ``drc-fix-1`` tried six rows a via array on the M5 to M8 stacks, which
 makes the M6 pads 0.444 um tall. The routed top then read:
 
