@@ -104,9 +104,9 @@ went into the plan, and the test or run that covers it, with its result.
      - Far row in MX and R180; the gather budget restated at 595 ps; macro
        clocks about 50 ps early; one hold buffer per macro input at the fast
        corner.
-     - The gather line of every stage report. Run ``route-1``: +70.3 ps
-       after routing at the slow corner, 243.8 um of wire, with the macro
-       clocks 43 ps early.
+     - The gather line of every stage report. Run ``route-1``: +77.0 ps
+       after the routed ECO at the slow corner, 257.2 um of wire, with the
+       macro clocks 43 ps early.
      - passes
    * - R10
      - The tile's narrow M6 straps fall between the levels' drop analyses,
@@ -115,8 +115,9 @@ went into the plan, and the test or run that covers it, with its result.
      - Tile supply pins are short M6 pieces at the top's feed points, at most
        10 um apart; wide straps on M5; clocks of idle macros gated.
      - The drop analysis of sign-off at both levels. Run ``tile-route-1``:
-       0.53% in the tile, against its share of 1.0%. Run ``grid-3``: 0.31%
-       at the top, fed at its bumps, against its share of 2.0%.
+       0.54% in the tile (``tile-route-2r``), against its share of 1.0%;
+       0.31% at the top, fed at its bumps (``top-route-3r``), against its
+       share of 2.0%.
      - passes
    * - C1
      - The top's drop analysis has no current for the tiles, so it passes a
@@ -125,8 +126,8 @@ went into the plan, and the test or run that covers it, with its result.
      - The top's analysis takes each tile's power from the tile's own
        sign-off run and draws it at the tile's M6 supply pins.
      - The power and drop checks of the top's sign-off run, whose total must
-       hold four tiles and the top's logic. Run ``grid-3``: 291.9 mW, of
-       which 283.1 mW are the four tiles at 70.8 mW each.
+       hold four tiles and the top's logic. Run ``top-route-3r``: 291.9 mW,
+       of which 283.1 mW are the four tiles at 70.8 mW each.
      - passes
    * - C2
      - Nothing defines what starts a frame, so after a core reset in mid-frame
