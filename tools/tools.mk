@@ -93,3 +93,12 @@ $(EQ_ROUTE_DIR)/$(1)/pass: $$(ROUTE_NETLIST_$(1)) $(SYNTH_DIR)/$(1)/$(1).v $(RTL
 endef
 
 $(foreach level,cva_tile cva_top,$(eval $(call eq_route_rules,$(level))))
+
+# Team tools that the flow runs; a missing one fails the build at once
+TEAM_TOOLS := $(GATESYN) laypnr poppy $(EQCHECK)
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TEAM_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
