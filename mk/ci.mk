@@ -9,7 +9,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-early ci-route
 
-ci: ci-bench route views check-floorplan ci-route ci-early checks eq-route-tile eq-route-top
+ci: check-tools ci-bench route views check-floorplan ci-route ci-early checks eq-route-tile eq-route-top
 
 ci-bench:
 	$(SIGNOFF) run signoff/cva_tile.toml --only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF)/ci-bench-cva_tile
