@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it, in three passes: normal operation; limits,
-errors and mode changes; and budgets. A second reading of the plan added the
-cases C1 and C2. Each row gives the failing case as it was shown, the fix that
+Before any design work the plan was read against the requirements in three
+independent readings, each given only the requirements and the plan. The
+first worked through normal operation, the second through limits, errors and
+mode changes, and the third recomputed the budgets. A second reading of the
+plan added the cases C1 and C2. Each row gives the failing case as it was shown, the fix that
 went into the plan, and the test or run that covers it, with its result.
 
 .. list-table::
