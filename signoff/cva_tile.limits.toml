@@ -38,3 +38,10 @@ uncertainty_ns = [0.008, 0.020]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Outline at RTL freeze: the 3:2 tile of 233.28 x 155.52 um that the 62%
+# starting utilization gives for the synthesized cell area and the 26 SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 36270
+max = 36290

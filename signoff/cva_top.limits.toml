@@ -73,3 +73,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 15.73
+
+# Die at RTL freeze: two tiles and the 10.824 um channel across, two tiles
+# and the 64.8 um spine high, 477.384 x 375.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 179400
+max = 179440
