@@ -7,7 +7,7 @@ LAYPNR ?= laypnr
 # $(1) level, $(2) script under flow/, $(3) extra environment, $(4) log name
 layout_log = $(BUILD)/$(1)/logs/$(or $(4),$(notdir $(basename $(2)))).log
 layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
-  $(call layout_env,$(1)) $(3) $(LAYPNR) -exit flow/$(2) > $(call layout_log,$(1),$(2),,$(4)) 2>&1 \
+  $(call layout_env,$(1)) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl $(3) $(LAYPNR) -exit flow/$(2) > $(call layout_log,$(1),$(2),,$(4)) 2>&1 \
   || { tail -30 $(call layout_log,$(1),$(2),,$(4)); exit 1; }
 
 .SECONDEXPANSION:
@@ -35,13 +35,14 @@ $(BUILD)/%/reports/6_detail_place.rpt: $(BUILD)/%/6_detail_place.odb flow/common
 	$(call layout_stage,$*,common/report.tcl,STAGE=6_detail_place,report_6_detail_place)
 
 # Clock tree, routing and ECO
-$(BUILD)/%/7_cts.odb $(BUILD)/%/7_cts.def: $(BUILD)/%/6_detail_place.odb flow/common/cts.tcl flow/common/clock.tcl
+$(BUILD)/%/7_cts.odb $(BUILD)/%/7_cts.def: $(BUILD)/%/6_detail_place.odb flow/common/cts.tcl flow/common/clock.tcl \
+    flow/common/scan_reorder.tcl tools/layout_hooks.tcl
 	$(call layout_stage,$*,common/cts.tcl)
 
-$(BUILD)/%/8_route.odb $(BUILD)/%/8_route.def: $(BUILD)/%/7_cts.odb flow/common/route.tcl
+$(BUILD)/%/8_route.odb $(BUILD)/%/8_route.def: $(BUILD)/%/7_cts.odb flow/common/route.tcl tools/layout_hooks.tcl
 	$(call layout_stage,$*,common/route.tcl)
 
-$(BUILD)/%/9_eco.odb $(BUILD)/%/9_eco.def: $(BUILD)/%/8_route.odb flow/common/eco.tcl
+$(BUILD)/%/9_eco.odb $(BUILD)/%/9_eco.def: $(BUILD)/%/8_route.odb flow/common/eco.tcl tools/layout_hooks.tcl
 	$(call layout_stage,$*,common/eco.tcl)
 
 $(BUILD)/%/reports/7_cts.rpt: $(BUILD)/%/7_cts.odb flow/common/report.tcl flow/common/clock.tcl
@@ -55,6 +56,13 @@ $(BUILD)/%/reports/9_eco.rpt: $(BUILD)/%/9_eco.odb flow/common/report.tcl flow/c
 
 $(BUILD)/%/reports/9_eco_ir.rpt: $(BUILD)/%/9_eco.odb flow/common/ir.tcl
 	$(call layout_stage,$*,common/ir.tcl,STAGE=9_eco,ir_9_eco)
+
+# Hold buffers by endpoint class, in each mode
+$(BUILD)/%/reports/9_eco_hold.rpt: $(BUILD)/%/9_eco.odb flow/common/hold_report.tcl
+	$(call layout_stage,$*,common/hold_report.tcl,STAGE=9_eco MODE=func REPORT=$(BUILD)/$*/reports/9_eco_hold_func.rpt,hold_func)
+	$(call layout_stage,$*,common/hold_report.tcl,STAGE=9_eco MODE=shift SDC_FILE=constraints/$*.shift.sdc \
+	  REPORT=$(BUILD)/$*/reports/9_eco_hold_shift.rpt,hold_shift)
+	cat $(BUILD)/$*/reports/9_eco_hold_func.rpt $(BUILD)/$*/reports/9_eco_hold_shift.rpt > $@
 
 # Hand-off views of the routed level: abstract, netlist, SPEF and
 # constraints; the static timer writes the timing models from them.
