@@ -3,7 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-LAYOUT_THREADS ?= 4
+# Layout results repeat exactly only at one thread count, so it is fixed.
+LAYOUT_THREADS := 8
 
 # Inputs
 LAYOUT_NETLIST_cva_tile ?= $(SYNTH_DIR)/cva_tile/cva_tile.v
@@ -31,12 +32,12 @@ level_views = $(addprefix $(BUILD)/$(1)/views/,abstract.done slow.done typical.d
 
 floorplan-tile: $(BUILD)/cva_tile/1_floorplan.png
 place-tile: $(BUILD)/cva_tile/reports/6_detail_place.rpt $(BUILD)/cva_tile/6_detail_place.png
-route-tile: $(foreach stage,7_cts 8_route 9_eco,$(BUILD)/cva_tile/reports/$(stage).rpt) \
+route-tile: $(foreach stage,7_cts 8_route 9_eco 9_eco_hold,$(BUILD)/cva_tile/reports/$(stage).rpt) \
   $(BUILD)/cva_tile/reports/9_eco_ir.rpt $(BUILD)/cva_tile/9_eco.png
 views-tile: $(call level_views,cva_tile)
 floorplan-top: $(BUILD)/cva_top/1_floorplan.png
 place-top: $(BUILD)/cva_top/reports/6_detail_place.rpt $(BUILD)/cva_top/6_detail_place.png
-route-top: $(foreach stage,7_cts 8_route 9_eco,$(BUILD)/cva_top/reports/$(stage).rpt) $(BUILD)/cva_top/9_eco.png
+route-top: $(foreach stage,7_cts 8_route 9_eco 9_eco_hold,$(BUILD)/cva_top/reports/$(stage).rpt) $(BUILD)/cva_top/9_eco.png
 views-top: $(call level_views,cva_top)
 place: place-tile place-top
 route: route-tile route-top

@@ -44,6 +44,10 @@ clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf [lindex $clock_buff
   -max_skew $max_clock_skew
 set_propagated_clock [all_clocks]
 
+# Scan chains along the leaves
+source $flow_dir/common/scan_reorder.tcl
+reorder_scan_chains
+
 # Port budgets
 # The constraints place the port delays at the registers' mean clock arrival,
 # which exists only now.
@@ -65,7 +69,8 @@ report_checks -path_delay min -group_path_count 10 -format end
 # Setup and hold
 # Hold is repaired with a margin at every corner, the fast one binding.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+buffer_open_inputs
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
