@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+buffer_open_inputs
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -24,6 +24,7 @@ puts "repair: scan_en tree of [llength $scan_tree] buffers kept"
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
+buffer_open_inputs
 
 report_design_area
 write_stage 5_repair

@@ -10,6 +10,7 @@ read_stage 7_cts
 # clear it.
 global_route -congestion_iterations 50 -congestion_report_file $results/reports/8_route_congestion.rpt
 estimate_parasitics -global_routing
+reload_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -27,7 +28,8 @@ set_dont_touch [concat $scan_tree [get_nets -of_objects [get_ports scan_en]] \
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+buffer_open_inputs
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

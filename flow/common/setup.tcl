@@ -9,6 +9,12 @@ file mkdir $results $results/reports
 source $flow_dir/$level/settings.tcl
 
 set_thread_count $::env(THREADS)
+
+# Options that the tools' hooks add to the repair commands
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
 source $platform/liberty_suppressions.tcl
 
 # Physical views
@@ -79,6 +85,13 @@ proc read_stage {name} {
   }
 }
 
+# Setup repair can remove a port's buffer when the port drove a second
+# buffer before it, so every input without one gets it back. Inputs that
+# have their buffer are passed by.
+proc buffer_open_inputs {} {
+  buffer_ports -inputs
+}
+
 # Buffers of the scan_en tree, from the port down
 proc scan_enable_tree {} {
   set found {}
@@ -104,10 +117,23 @@ proc read_routed_parasitics {name} {
   write_spef $::results/$name.spef
   if {[llength $::corners] == 1} {
     read_spef $::results/$name.spef
-    return
+  } else {
+    foreach corner $::corners {
+      read_spef -corner $corner $::results/$name.spef
+    }
   }
-  foreach corner $::corners {
-    read_spef -corner $corner $::results/$name.spef
+  reload_constraints
+}
+
+# Port budgets again on the present parasitics
+# The constraints refer each port to the register nearest the mean clock
+# arrival, picked when they are read. Read before the wires were known, they
+# can pick a register some ps off the mean, which left the flow's hold at the
+# tile's inputs 5 ps better than sign-off's.
+proc reload_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
 }
 

@@ -71,8 +71,9 @@ set setup_margin 0.0
 # Clock tree
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_clock_skew 30.0
-# Scan-in pins of neighbouring flops take most of the hold buffers here, so
-# the margin is kept small to stay well under the 7% limit.
+# Hold margin
+# Sign-off read hold within 0.5 ps of the flow's figure on the routed top
+# (run top-route-3r), so 2 ps is kept in hand.
 set hold_margin 2.0
 
 # The SRAM clock gates hang on a branch of their own that reaches the macros
@@ -86,10 +87,9 @@ set macro_branch_span {80 60}
 set macro_clock_lead 50.0
 set macro_clock_tolerance 4.0
 
-# The ECO on the routed database repairs only real hold misses. A margin
-# just under zero keeps the router from padding the ends that meet hold
-# narrowly, which cost 433 buffers in one run.
-set eco_hold_margin -0.01
+# The ECO on the routed database keeps the same margin. Sign-off read hold
+# within 0.5 ps of the flow's own figure on the routed top (run top-route-3r).
+set eco_hold_margin 2.0
 
 # Routing
 # Detailed routing waits for setup and hold within this many ps.
