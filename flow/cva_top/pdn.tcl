@@ -31,7 +31,10 @@ foreach shift $m9_strap_shifts {
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The M6 and M7 pads of the stack take the via array's size, and M6 allows
+# 0.64 um at most, so the array keeps to six rows (0.444 um) of the 1.6 um
+# strap.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
