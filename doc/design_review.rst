@@ -142,3 +142,15 @@ went into the plan, and the test or run that covers it, with its result.
        planted fault ``tests/faults/port_open_after_reset.patch``, which takes
        a cost word right after the reset.
      - passes
+   * - F4
+     - The tile's res_ready steers its result FIFO in the same cycle, against
+       the plan's rule that both sides of every tile port are registered.
+     - minor
+     - Kept. The top launches res_ready from the ready flop of its result
+       stage and brings it to the tile's pin within the tile's 220 ps input
+       budget. The plan and the integration notes state that budget.
+     - The tile's own sign-off times its side against the budget, and the
+       flat timing of ``make checks`` times the whole path with the four
+       tiles in place.
+     - passes on ``flat-r3`` (setup +12.4 ps at SS, hold +8.9 ps at FF over
+       all paths); to be renewed on the release run

@@ -1,91 +1,252 @@
 Reacher-CVA integration notes
 =============================
 
-Reacher-CVA is delivered as one hard block, ``cva_top``, with its four
-``cva_tile`` copies inside. These notes list what the SoC must provide and
-what it receives. The behaviour at the ports is in the interface document.
+Reacher-CVA is delivered as one hard block, ``cva_top``, of 477.384 x
+375.84 um. It holds four copies of the hardened ``cva_tile`` (233.28 x
+155.52 um each) in a mirrored 2x2 array around a 64.8 um horizontal spine,
+with a 10.824 um channel between the west and east tiles. The spine carries
+the cost input, the AHB-Lite slave, the two kernel SRAMs and the output
+merge. Signals use M2 to M7, and M8 and M9 carry the power grid over the
+whole die, so the SoC routes nothing across the block. The behaviour at the
+ports is in the interface document. Each figure below names the run that
+measured it, as listed in the table of runs.
 
-Views
------
+Pins
+----
 
-``make views`` builds the hand-off views of both levels from the routed
-layouts, under ``build/LEVEL/views``:
+Every pin lies on the die edge. The pin positions are in the LEF.
 
-============================ ==================================================
-File                         Contents
-============================ ==================================================
-LEVEL.gds                    layout, with the SRAM macros as empty cells
-LEVEL.lef                    abstract, pins on the die edge
-LEVEL_slow.lib, _typical,    timing models at SS, TT and FF, each written in a
-_fast.lib                    run of its own, without driving cells
-LEVEL.v                      final netlist, with scan
-LEVEL.spef                   extracted parasitics
-LEVEL.sdc                    the functional constraints the layout was closed to
-============================ ==================================================
+====== ===== ========================================== ===================================
+Edge   Layer Ports                                      Band
+====== ===== ========================================== ===================================
+west   M4    clk, rst_n, cost_valid, cost_data,         spine, y from 156.52 to 219.32 um
+             cost_ready (268)
+east   M4    out_valid, out_data, out_ready (282)       spine, y from 156.52 to 219.32 um
+north  M5    hclk, hresetn, ahb_* (89)                  channel, x from 233.78 to 243.60 um
+south  M5    scan_en, scan_in, scan_out (89)            channel, x from 233.78 to 243.60 um
+====== ===== ========================================== ===================================
 
-The SRAMs are the kit's fakeram_256x64 and fakeram7_128x64, which have no
-layout and typical timing only, so every figure that touches them is an
-estimate. The approved cell list is ``cells/approved.txt``, written by
-``scripts/cell_list.py`` from the installed kit; every netlist uses only those
-cells and the two SRAMs.
+Port budgets
+------------
 
-Clocks and resets
------------------
+The budgets outside the block count from the mean clock arrival at the
+block's port registers. Every functional port is registered next to its pin.
+Minimum delays are 0 everywhere. Inputs were closed with a BUFx4_ASAP7_75t_R
+driver and outputs with 10 fF. The constraints are
+``constraints/cva_top.func.sdc`` and ``constraints/cva_top.shift.sdc``. They
+take the mean arrival from ``at_mean_arrival`` in the sign-off command's
+``sdc.tcl``, so a timer without that file needs ``-clock`` and the arrival
+in its place.
 
-clk runs at 1.45 GHz and hclk at 350 MHz, with no phase relation between them.
-Both are 100 MHz in scan shift. rst_n may be asserted and released at any
-time, and is synchronized inside. hresetn must be released synchronously to
-hclk, as AHB-Lite requires, because it is used directly as the fabric's
-synchronous reset. The block was closed with 20 ps setup and 8 ps hold
-uncertainty on clk, 80 ps and 8 ps on hclk, and 5% OCV.
+============================================ ===== ================== ==================
+Ports                                        Clock func               shift
+============================================ ===== ================== ==================
+cost_valid, cost_data, out_ready             clk   255 ps input       255 ps input
+cost_ready, out_valid, out_data              clk   275 ps output      275 ps output
+ahb_hsel, haddr, htrans, hwrite, hsize,      hclk  1.4 ns input       1.4 ns input
+hwdata, hready, and hresetn
+ahb_hreadyout, hresp, hrdata                 hclk  1.4 ns output      1.4 ns output
+scan_en, and scan_in and scan_out of every   clk   100 ps             4 ns
+chain but 11
+scan_in[11], scan_out[11]                    hclk  100 ps             4 ns
+rst_n                                        none  689.66 ps at most  689.66 ps at most
+============================================ ===== ================== ==================
 
-Port timing
------------
+rst_n is asynchronous and has no hold check.
 
-Every port is registered next to its pin. The block was closed to these
-budgets outside, counted from the mean clock arrival at the port registers:
+Clocks and crossings
+--------------------
 
-================ ========== ========================================
-Ports            Clock      Budget outside
-================ ========== ========================================
-cost_*           clk        255 ps input
-out_*            clk        275 ps output
-ahb_*, hresetn   hclk       1.4 ns input and output
-rst_n            none       one core period, as an asynchronous input
-scan_*           shift      4 ns
-================ ========== ========================================
+======= ====== ========== ====== ==================== ===================
+Clock   Port   func       shift  Setup uncertainty    Hold uncertainty
+======= ====== ========== ====== ==================== ===================
+clk     clk    689.66 ps  10 ns  20 ps                8 ps
+hclk    hclk   2857.2 ps  10 ns  80 ps                8 ps
+======= ====== ========== ====== ==================== ===================
 
-Pins lie on the die edge: cost pins on the west edge at the spine, output
-pins on the east edge at the spine, AHB pins on the north edge at the
-channel and scan pins on the south edge at the channel. The die is
-477.384 x 375.84 um. Signals use M2 to M7; M8 and M9 hold the power mesh.
+Cells and nets carry 5% OCV, and the SRAMs 10%. clk and hclk need no phase
+relation. The domains meet only in four-phase handshakes: the command
+request and acknowledge, the core's reset state, its busy flag and the held
+kernel set each pass two flops of ``cva_sync``, and the command data is held
+still in the fabric while the request is high. Every crossing path and
+rst_n is bounded by ``set_max_delay 689.66 -ignore_clock_latency`` with the
+hold check removed. The SoC keeps these exceptions as they stand in the
+constraints.
+
+Resets
+------
+
+Both resets act on clock edges inside the block, so each clock must run
+while its reset is low.
+
+======== =================================== =============================================
+Reset    Takes                               At the ports
+======== =================================== =============================================
+rst_n    asynchronous at the pin, two flops  The core is in reset from 2 or 3 clk cycles
+         to clk; resets the core and the     after rst_n falls until 2 or 3 after it
+         tiles, drops every queued pixel     rises. cost_ready and out_valid are low in
+         and result, keeps the kernel store  reset, and cost_ready stays low until a new
+                                             START (out_data has no reset). On AHB,
+                                             STATUS.CORE_RESET rises and BUSY falls within
+                                             4 hclk cycles, and a START or kernel write in
+                                             flight ends as the interface document gives.
+                                             CORE_RESET falls 31 clk cycles after the core
+                                             leaves reset.
+hresetn  released on hclk and timed as an    ahb_hreadyout 1, ahb_hresp 0, ahb_hrdata 0;
+         AHB input; resets CONFIG, SHIFT     the first transfer after release is taken.
+         and a held kernel low half          A running frame goes on at the cost and
+                                             output ports.
+======== =================================== =============================================
 
 The DMA engine
 --------------
 
 The DMA streams each pass's input in raster order and writes each pass's
 results with four address pointers, one a strip, because the results leave
-strip-interleaved. Between passes it must reorder the results to raster
-order, since pass p+1 reads them as its input. cost_ready stays low until the
-host has started a frame with CTRL.START, and between passes, so the DMA can
-offer words at any time.
-
-Power
------
-
-The top's drop analysis assumes flip-chip bumps on a 50 um pitch per rail,
-VDD and VSS in a checkerboard (VSS offset by 25 um in x and y), with 16 um
-pads over M9, centred on the die. This is an assumption on the SoC's bump
-plan; ``signoff/cva_top.bumps.toml`` lists the bumps the analysis used. At
-the workload the block draws about 292 mW, 0.42 A a rail, and the static drop
-is 0.31% on VDD inside the top, with at most 1.0% more inside each tile. The
-SoC's own drop to the bumps must fit the rest of its budget.
+strip-interleaved. Between passes it reorders them to raster order, since
+pass p+1 reads them as its input. cost_ready stays low until the host has
+started a frame with CTRL.START, and between passes, so the DMA can offer
+words at any time.
 
 Scan
 ----
 
-Scan is full, with 44 chains on scan_in and scan_out: 11 clk chains of the
-top of about 907 flops, one hclk chain of 208, and 32 tile chains of 761. The
-chains use SDFH flops, which have only an inverting output, so a chain
-inverts at each flop. scan_en opens every clock gate and holds every SRAM's
-enables off; scan_out is gated by scan_en, so it is low in functional mode.
+Scan is full, with 44 chains of SDFH flops, each between scan_in[n] and
+scan_out[n]. Chains 0 to 10 hold the top's clk flops (at most 909 each, runs
+route-1 and grid-3), chain 11 its 208 hclk flops (run place-1), and chains
+8k+12 to 8k+19 the eight chains of tile k (761 flops each, run place-1).
+SDFH has only an inverting output, so a chain inverts at every flop. No
+chain mixes the two clocks or ends on a synchronizer's first stage.
+
+In shift, scan_en is 1 and both clock pins run at 100 MHz from the tester,
+which has 4 ns on each side. scan_en opens every clock gate and holds every
+SRAM's chip and write enables off. In functional mode scan_en is 0 and every
+scan_out is low. The scan shift simulation passed on every chain of both
+levels (run flat-r3). No test patterns are delivered.
+
+Power
+-----
+
+At the workload a tile draws 70.8 mW (run tile-route-2r), and the block
+291.9 mW (run top-route-3r): the four tiles with 283.1 mW, the kernel SRAMs
+with 3.1 mW and the top's own cells with 5.7 mW. That is 0.42 A a rail.
+Only static drop was analysed.
+
+The analysis assumes flip-chip bumps on a 50 um pitch for each rail, with
+16 um pads over M9, in a checkerboard centred on the die: VDD on a 50 um
+square grid from (13.692, 12.92) um, and VSS on the same grid shifted by
+25 um in x and y. That makes 80 VDD and 63 VSS bumps, which
+``signoff/cva_top.bumps.toml`` lists as feed points. The bumps are held at
+the ideal supply, so the package's and SoC's drop comes on top.
+
+The static drop per rail is split 1.0% inside a tile, from its M6 supply
+pins, and 2.0% in the top, from the bumps.
+
+========================= ================= ======================= =============
+Drop                      Budget            Measured                Run
+========================= ================= ======================= =============
+inside a tile             1.0%              0.54% on VDD            tile-route-2r
+top, from the bumps       2.0%              0.31% VDD, 0.26% VSS    top-route-3r
+top, at the tiles' pins   (in the 2.0%)     0.9 mV (0.13%) at most  grid-3
+========================= ================= ======================= =============
+
+A tile's worst cell therefore sees about 0.67%.
+
+The top's grid is drawn from the outline by ``flow/cva_top/pdn.tcl``, the
+same since run grid-2. Positions are strap centres, with k counting from 0.
+
+===== ========== ======================================== ================================
+Layer Direction  Straps                                   At the die edges
+===== ========== ======================================== ================================
+M9    vertical   2.0 um, three 6 um apart under every     VDD groups centred at x = 13.692
+                 bump column; the columns alternate VDD   + 50k um, VSS at 38.692 + 50k;
+                 and VSS every 25 um                      VDD from y = 2.17 to 370.97 um,
+                                                          VSS from 7.57 to 365.57 um
+M8    horizontal 1.6 um on a 10.8 um pitch                VDD at y = 2.97 + 10.8k um, VSS
+                                                          at 8.37 + 10.8k; from the west
+                                                          edge to 1 to 8 um short of the
+                                                          east edge
+M7    vertical   0.544 um on 8.64 um, over the tiles      on every tile supply pin
+M5    vertical   0.216 um on 4.32 um, in the spine and    taps the M1 and M2 rails
+                 the channel
+===== ========== ======================================== ================================
+
+The supply pins of the LEF are the grid's stubs at the die edges: M7 on the
+north and south edges over the tiles, and M8, M2 and M1 on the west edge.
+The bumps land on the M9 straps, which the LEF does not give as pins.
+
+Reserved M6 tracks
+------------------
+
+Inside each tile every third M6 track (one in 0.192 um) is left free by the
+tile's router and straps and open in its abstract. The top routes its spine
+and kernel buses over the tiles on them. The tile also keeps M6 out of a
+0.6 um band along its port edge, where the top reaches the tile's M5 pins.
+None of this is open to the SoC, because the block's own abstract closes
+every layer up to M9.
+
+The SRAM views
+--------------
+
+The SRAMs are the kit's fakeram_256x64 (24 row-buffer macros a tile and the
+two kernel macros of the spine) and fakeram7_128x64 (the two kernel macros
+of a tile). Their Liberty views are typical only, and the constraints derate
+them by 10% at every corner. The kit has no layout for them, so both GDS
+files leave them as empty cells. Every timing, power and drop figure that
+includes them is an estimate.
+
+The tile's res_ready
+--------------------
+
+Every tile port is registered on both sides but one. res_ready steers the
+tile's result FIFO in the same cycle: it moves the read pointer, loads the
+port register and sets res_valid. The top must launch it from a register
+(the ready flop of the spine's result stage) and bring it to the tile's pin
+within the tile's 220 ps input budget, counted from the tile's mean clock
+arrival. The tile met its side of that budget at sign-off (run
+tile-route-2r), and the flat timing of the top with its four tiles
+(``make checks``, run flat-r3: setup +12.4 ps at SS, hold +8.9 ps at FF) times
+the whole path. Its own slack at the pin is not recorded.
+
+Hand-off set
+------------
+
+``make handoff`` builds both levels' views from the RTL, where they are not
+already built, and gathers them in ``build/handoff``. ``BUILD=DIR`` takes
+another build folder, and ``HANDOFF_RUN=NAME`` names the run in the
+manifest (the build folder by default).
+
+============================== ===================================================
+File                           Contents
+============================== ===================================================
+LEVEL/LEVEL.gds                layout, with the SRAMs as empty cells
+LEVEL/LEVEL.lef                abstract
+LEVEL/LEVEL_slow.lib,          timing models at SS, TT and FF, each from its own
+_typical.lib, _fast.lib        static timer run, from the func constraints
+                               without the driving cells and with scan_en free
+LEVEL/LEVEL.v                  final netlist, with scan
+LEVEL/LEVEL_slow.spef,         parasitics of the routed level
+_typical.spef, _fast.spef
+LEVEL/LEVEL.func.sdc,          constraints of each mode
+LEVEL.shift.sdc
+cells/cell_list.py,            the cell-list script and the approved list it
+cells/approved.txt             wrote, checked against the installed kit first
+MANIFEST.txt                   size and sha256 of each file, its source, the
+                               commit, whether the tree was dirty, and the run
+============================== ===================================================
+
+The kit has a single set of extraction rules, so the three SPEF files of a
+level are copies of one extraction, and the corners differ only in their
+cell libraries. Sign-off treats ASAP7 the same way. cva_top's SPEF holds the
+top's own nets, and each tile copy takes cva_tile's SPEF under its instance
+name (``read_spef -path u_tile0`` and so on).
+
+The target fails, and leaves no set, when any view is missing, empty or
+lacks what its kind must hold (a GDS header, the level's MACRO, cell, DESIGN
+or module name), or when the approved list differs from what the script
+writes from the installed kit.
+
+The top's layout still fails two DRC rules at sign-off (run top-route-3r):
+M6.W.2 with 898 markers at the M6 pads of the spine's M5 to M8 via stacks,
+and M5.S.2 with 2 beside tile 3's res_data[18] pin. Both are open in
+``signoff/pending``.

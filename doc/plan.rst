@@ -216,6 +216,22 @@ The cost and output ports are registered within a few microns of their
 pins, which leaves about 400 ps inside for each. The AHB ports have 1.4 ns
 outside and about 1.3 ns inside.
 
+Both sides of every tile port are registered, but for res_ready below, and
+the top's register for each sits in the spine next to the tile's port edge.
+An input then takes the top register's clock-to-output (about 100 ps at SS),
+a buffer and up to 40 um of spine wire (about 45 ps) and up to 30 ps of
+skew, about 175 ps, and an output about 105 ps. The tile's constraints give
+each 220 ps outside, counted from the tile's mean clock arrival, which
+leaves the tile 450 ps.
+
+res_ready steers the tile's result FIFO in the same cycle (the read pointer,
+the port register's load and res_valid) instead of landing in a register
+first, and it is kept that way. The top must launch res_ready from a
+register, the ready flop of the spine's result stage, and bring it to the
+tile's pin within the same 220 ps. The tile's sign-off holds its side to the
+budget, and the flat timing of the top with its four tiles (``make checks``)
+times the whole path.
+
 Throughput
 ----------
 
