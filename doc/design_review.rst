@@ -142,7 +142,7 @@ went into the plan, and the test or run that covers it, with its result.
        planted fault ``tests/faults/port_open_after_reset.patch``, which takes
        a cost word right after the reset.
      - passes
-   * - F4
+   * - R11
      - The tile's res_ready steers its result FIFO in the same cycle, against
        the plan's rule that both sides of every tile port are registered.
      - minor
