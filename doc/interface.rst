@@ -49,13 +49,13 @@ Words
 
 A cost word carries one pixel.
 
-============ ====================================================
-Bits         Field
-============ ====================================================
-263:256      base disparity b, unsigned
-32s+31:32s   hypothesis slot s (0 to 7), absolute disparity b-4+s
-32s+8c+7:32s+8c  channel c (0 to 3) of slot s, signed INT8
-============ ====================================================
+=============== ====================================================
+Bits            Field
+=============== ====================================================
+263:256         base disparity b, unsigned
+32s+31:32s      hypothesis slot s (0 to 7), absolute disparity b-4+s
+32s+8c+7:32s+8c channel c (0 to 3) of slot s, signed INT8
+=============== ====================================================
 
 A result word is a cost word followed by four fields.
 
@@ -86,7 +86,7 @@ i from 0 to 319, the pixels at columns i, 320+i, 640+i and 960+i.
 
 cost_ready is low while the core is in reset, while no frame is running,
 between two passes, and once the pass has taken its H x 1280 words. The core
-takes no word of pass p+1 until every result of pass p has left at out_.
+takes no word of pass p+1 until every result of pass p has left at ``out_``.
 out_valid is low while the core is in reset. Either side may hold its
 valid or ready low for any number of cycles, at any word.
 
@@ -143,44 +143,70 @@ The registers sit at byte offsets in the lower 4 KB and take 32-bit
 accesses only (hsize 2, haddr[1:0] zero). Every other register access
 ends with an ERROR response and changes nothing.
 
-====== ====== ==== ========== =============================================
-Offset Name   Type Reset      Fields
-====== ====== ==== ========== =============================================
-0x000  ID     RO   0x43564131 block identifier
-0x004  CONFIG RW   0x00030320 [9:0] ROWS (H), [18:16] PASSES (P), [24] SET
-0x008  SHIFT  RW   0x00000000 [4:0] layer 0, [12:8] layer 1,
-                              [20:16] layer 2, [28:24] layer 3
-0x00C  CTRL   WO   0          [0] START; reads as zero
-0x010  STATUS RO   (see text) [0] BUSY, [1] CORE_RESET, [2] HELD_SET,
-                              [3] LOW_HELD
-====== ====== ==== ========== =============================================
+====== ====== ========== ========== ======================================
+Offset Name   Access     Reset      Contents
+====== ====== ========== ========== ======================================
+0x000  ID     read       0x43564131 block identifier ("CVA1")
+0x004  CONFIG read/write 0x00030320 frame height, pass count, kernel set
+0x008  SHIFT  read/write 0x00000000 requantizer shift of each layer
+0x00C  CTRL   write      0x00000000 START; reads as zero
+0x010  STATUS read       see below  frame, reset and kernel-write state
+====== ====== ========== ========== ======================================
 
-Reserved bits read as zero and ignore writes. An access to an offset in the
-lower 4 KB that the table does not name ends with ERROR, and so does a write
-to ID or STATUS. CONFIG and SHIFT
-may be written at any time, a frame running or not, because a frame uses
-only the copy it captured at its start.
+====== ===== ========== ========== ===============================================
+Name   Bits  Field      Reset      Meaning
+====== ===== ========== ========== ===============================================
+ID     31:0  ID         0x43564131 constant
+CONFIG 9:0   ROWS       800        frame height H; a START needs 1 to 800
+CONFIG 18:16 PASSES     3          pass count P; a START needs 1 to 4
+CONFIG 24    SET        0          kernel set of the next frame
+SHIFT  4:0   SHIFT0     0          shift of pass 0 (layer 0), 0 to 31
+SHIFT  12:8  SHIFT1     0          shift of pass 1 (layer 1)
+SHIFT  20:16 SHIFT2     0          shift of pass 2 (layer 2)
+SHIFT  28:24 SHIFT3     0          shift of pass 3 (layer 3)
+CTRL   0     START      0          writing 1 starts a frame, writing 0 does nothing
+STATUS 0     BUSY       0          a frame runs in the core
+STATUS 1     CORE_RESET 1          the core is in reset or has just left it
+STATUS 2     HELD_SET   0          kernel set of the last frame started
+STATUS 3     LOW_HELD   0          a kernel low half is held
+====== ===== ========== ========== ===============================================
+
+Every other bit is reserved, reads as zero and ignores writes. An access to
+an offset in the lower 4 KB that the table does not name ends with ERROR, and
+so does a write to ID or STATUS. A read of CTRL ends OKAY and returns zero.
+The resets of CONFIG, SHIFT and LOW_HELD are those of hresetn. BUSY,
+CORE_RESET and HELD_SET belong to the core and take their reset values at a
+core reset, so STATUS reads 0x00000002 after both resets until CORE_RESET
+falls.
+
+CONFIG and SHIFT may be written at any time, a frame running or not, because
+a frame uses only the copy it captured at its start. Neither is checked when
+written: ROWS and PASSES are checked by a START.
 
 Writing CTRL with START set starts one frame. The write ends with ERROR,
 and nothing starts, when BUSY is 1, when CORE_RESET is 1, or when CONFIG holds
 ROWS outside 1 to 800 or PASSES outside 1 to 4. Otherwise the fabric passes
-CONFIG, SHIFT and SET to the core in one handshake and holds the write with
-wait states until the core has captured them. BUSY is then already 1, and
-the frame's first cost word may be taken a few hundred cycles later, once
-layer 0 of the set has been sent to the tiles. Writing CTRL with START clear
-does nothing.
+CONFIG, SHIFT and SET, as they stand in the data phase of the write, to the
+core in one handshake and holds the write with wait states until the core
+has captured them. BUSY is then already 1, and the frame's first cost word
+may be taken about 70 clk cycles after the START was put on the bus, once
+layer 0 of the set has been sent to the tiles (73 cycles in run
+full-frame-1). The other bits of CTRL are ignored.
 
-STATUS.BUSY is 1 from a START write until the last result word of the
-frame's last pass has been taken at out_. CORE_RESET is 1 while the fabric
-sees the core in reset. HELD_SET names the set of the running frame and is
-valid while BUSY is 1. LOW_HELD is 1 while a kernel low word is held.
+BUSY is 1 from a START until the last result word of the frame's last pass
+has been taken at ``out_``. CORE_RESET is 1 while the core is in reset and for 31
+clk cycles after it, so that the fabric sees even the shortest reset and has
+ended its pending access. The core takes no START or kernel word before
+CORE_RESET has fallen in the core. HELD_SET is the set of the running frame
+while BUSY is 1. It keeps that set after the frame's end and reads 0 after a
+core reset. LOW_HELD is 1 while a kernel low half is held (see below).
 
-CORE_RESET rises, and BUSY falls, within four hclk cycles of the core entering
-reset. It is
-held in the core for 31 clk cycles after the core leaves reset, so that the
-fabric sees even the shortest reset and has ended its pending access, and it
-falls within four hclk cycles after that. The core takes no START or kernel
-word before CORE_RESET has fallen in the core.
+BUSY, CORE_RESET and HELD_SET cross from clk to hclk through two flops each,
+so STATUS shows the core's state two to three hclk cycles late. CORE_RESET
+rises, and BUSY falls, within four hclk cycles of the core entering reset,
+and CORE_RESET falls within four hclk cycles of its end in the core. BUSY
+falls two clk cycles after the frame's last result word has been taken, and
+within three hclk cycles more in STATUS.
 
 Kernel window
 -------------
@@ -192,8 +218,8 @@ writes, low half (haddr[2] = 0) first:
 
 - A low-half write holds its data and word address in the fabric, replacing
   any low half held before, and ends OKAY at once. Only another low-half
-  write, a high-half write to its word and a fabric reset change the held
-  low half; a START and a core reset leave it.
+  write, a high-half write to its word that ends OKAY and a fabric reset
+  change the held low half. A START and a core reset leave it.
 - A high-half write to the word address of the held low half writes the
   whole word, {high, low}, into the store and clears LOW_HELD. It is held
   with wait states until the core has written the word.
@@ -203,24 +229,76 @@ writes, low half (haddr[2] = 0) first:
   nothing.
 - While BUSY is 1, a write of either half to HELD_SET ends with ERROR and
   changes nothing. The other set may be written while a frame runs.
+- While CORE_RESET is 1, a low-half write ends OKAY as usual, and a
+  high-half write ends with ERROR at once and writes nothing.
 
-The broadcast of the running frame reads only HELD_SET, so host writes and
-broadcast reads never meet on one SRAM.
+SEQ transfers are taken like NONSEQ ones, so an incrementing burst of
+32-bit writes from a word's low half on writes whole words in address order.
 
 AHB-Lite responses
 ------------------
 
-Transfers with htrans IDLE or BUSY, or without hsel, end OKAY with no wait
-state. Register reads and writes other than to CTRL, and low-half kernel
-writes, end OKAY with no wait state. A write to CTRL takes one wait state,
-because START is only known in the data phase and hreadyout comes from a
-register; it then ends OKAY (START clear), with ERROR, or, for a START that
-is taken, with further wait states until the core has captured the
-configuration. High-half kernel writes insert wait states (hreadyout low,
-hresp low) until the core has written the word. ERROR is the usual two-cycle
-response: hreadyout low with hresp high, then hreadyout and hresp high. Every
-other ERROR starts in the first cycle of the data phase. hrdata is zero
-except in the data phase of an OKAY read.
+The slave takes an address phase only with hsel, hready and htrans NONSEQ or
+SEQ. Transfers with htrans IDLE or BUSY, or without hsel, end OKAY with no
+wait state and do nothing, and an address phase that hready holds off is
+never seen, so a transfer that the master cancels after another slave's
+ERROR changes nothing. Register reads and writes other than
+to CTRL, and low-half kernel writes, end OKAY with no wait state. A write to
+CTRL takes one wait state, because START is only known in the data phase and
+hreadyout comes from a register; it then ends OKAY (START clear), with ERROR,
+or, for a START that is taken, with further wait states until the core has
+captured the configuration. A high-half kernel write also takes one wait
+state and then further ones (hreadyout low, hresp low) until the core has
+written the word. ERROR is the usual two-cycle response: hreadyout low with
+hresp high, then hreadyout and hresp high. It starts after the wait state of
+a CTRL write, after the wait states of a START or high half that meets a core
+reset, and in the first cycle of the data phase for every other transfer.
+hrdata is zero except in the data phase of an OKAY read, and a read returns
+the value that the register held in the address phase.
+
+Requests that meet
+------------------
+
+The slave takes one transfer at a time, each address phase overlapping the
+previous data phase, and every access may follow another with no idle cycle.
+The table gives the outcome wherever two requests meet on one register, one
+kernel word or the handshake to the core. The core never writes a register
+that the host writes, so no host write can collide with a core-side update.
+The one state that both sides change, LOW_HELD, is cleared by the core's
+acknowledge while the high-half write still holds the bus.
+
+============================================ ===================================================
+Case                                         Outcome
+============================================ ===================================================
+read of CONFIG or SHIFT right after a write  the new value, reserved bits zero
+CONFIG or SHIFT written in a frame           taken; the frame keeps its captured copy, and the
+                                             next START takes the new value
+START right after a CONFIG or SHIFT write    the START checks and takes the new value
+START while BUSY is 1                        ERROR
+two STARTs back to back                      the second waits on the bus for the first, sees
+                                             BUSY and ends with ERROR
+START as a frame ends                        ERROR until STATUS shows BUSY at 0, up to two clk
+                                             and three hclk cycles after the last result
+START or high half while CORE_RESET is 1     ERROR, without waiting for the core
+START or high half right after a high half   further wait states until the core's acknowledge
+                                             of the first has fallen, then as usual; the same
+                                             after a START
+low half, then its high half, back to back   the whole word is written; a low half in its data
+                                             phase counts as held
+low half after another low half              replaces it, address included
+high half to another word                    ERROR; the held low half stays
+either half to HELD_SET while BUSY is 1      ERROR; the held low half stays
+either half to the other set in a frame      OKAY, written
+STATUS read as the core changes its bits     each of BUSY, CORE_RESET and HELD_SET may read old
+                                             or new; a read two hclk cycles later reads all new
+STATUS read right after a kernel write       LOW_HELD already shows the write
+host write and broadcast on one kernel SRAM  cannot happen from the ports, because the
+                                             broadcast reads HELD_SET only, while BUSY is 1;
+                                             were they to meet, the write would wait
+cost words of pass p+1 offered early         not taken until the last result of pass p has
+                                             been taken
+cost words offered outside a pass            not taken; they may stay offered
+============================================ ===================================================
 
 Frame sequence
 --------------
@@ -235,20 +313,55 @@ pass the frame ends and BUSY falls. A new frame needs a new START.
 Resets
 ------
 
-rst_n resets the core alone. Its assertion is synchronized to clk, so the
-core enters reset two or three clk cycles after rst_n falls, and leaves it
-two or three cycles after rst_n rises. A core reset abandons the running
-frame: every core register, the tiles and all queued pixels and results are
-cleared, cost_ready and out_valid are low, and after the reset the core waits
-for a new START. The kernel store keeps its contents. The fabric's registers
-are unchanged, and BUSY falls.
+rst_n resets the core alone and hresetn the fabric alone. Both clocks must
+run during a reset, because every register takes its reset on a clock edge.
+At power-up both are asserted, and the order of their release is free: the
+fabric answers as soon as hresetn is high, and what needs the core ends with
+ERROR until CORE_RESET reads 0.
 
-hresetn resets the fabric alone. It is released synchronously to hclk, and
-the slave takes a transfer in the first cycle after its release. A fabric
+rst_n passes through two clk flops in both directions, so the core enters
+reset at the third rising clk edge at which rst_n is low, two or three clk
+cycles after it falls, and leaves it two or three cycles after it rises. It
+must stay low for at least two clk cycles to be seen. The tiles' own reset
+follows one clk cycle later. A core reset abandons the running frame: the
+frame sequence, the tiles and all queued pixels and results are cleared, and
+after the reset the core waits for a new START. The kernel store keeps its
+contents, and the fabric's registers and held low half are unchanged.
+
+hresetn is synchronous to hclk, both asserted and released on a rising edge.
+The slave takes a transfer in the first cycle after its release. A fabric
 reset returns CONFIG and SHIFT to their reset values and drops a held low
 half. A frame that is running goes on to its end with the configuration it
-captured, and STATUS.BUSY and HELD_SET read correctly from the first cycle
-after the fabric reset.
+captured, and BUSY and HELD_SET read correctly from the first cycle after
+the fabric reset, because their synchronizers are not reset.
+
+The ports during and after each reset:
+
+============= ===================================== =====================================
+Port          Core reset alone (rst_n)              Fabric reset alone (hresetn)
+============= ===================================== =====================================
+cost_ready    low from the core's entry into reset; unchanged, and a running frame goes
+              after it, low until a new START opens on
+              a pass
+out_valid     low from the core's entry into reset; unchanged
+              after it, low until a new frame has a
+              result
+out_data      keeps its last word, which means      unchanged
+              nothing while out_valid is low
+ahb_hreadyout unchanged; a START or high half ends  high from the first hclk edge with
+              with ERROR once CORE_RESET is seen    hresetn low; a transfer on the bus is
+                                                    abandoned, and transfers offered in
+                                                    the reset are ignored
+ahb_hresp     unchanged                             low from the first hclk edge with
+                                                    hresetn low
+ahb_hrdata    unchanged; STATUS reads CORE_RESET    zero from the first hclk edge with
+              until 31 clk cycles after the core    hresetn low
+              leaves reset
+scan_out      low outside scan shift                low outside scan shift
+============= ===================================== =====================================
+
+With both resets together the ports do both: the streams stop and the slave
+is idle with hreadyout high.
 
 Transfers in flight at a reset
 ------------------------------
@@ -256,25 +369,28 @@ Transfers in flight at a reset
 START and high-half kernel writes cross from the fabric to the core by a
 four-phase handshake. The outcome of one in flight at a reset is:
 
-=================== ========================= =================================
-Transfer in flight  Core reset alone          Fabric reset alone
-=================== ========================= =================================
-START               ends with ERROR, and no   the frame may or may not start;
-                    frame starts; or ends     the AHB transfer is abandoned
-                    OKAY if the core had
-                    acknowledged it before
-                    the reset, and the frame
-                    is then abandoned
-high-half kernel    ends with ERROR, and the  the word may or may not be
-write               word may or may not be    written; the AHB transfer is
-                    written                   abandoned
-=================== ========================= =================================
+=================== ========================= ================================= ==============================
+Transfer in flight  Core reset alone          Fabric reset alone                Both resets
+=================== ========================= ================================= ==============================
+START               ends with ERROR, and no   the frame may or may not start;   no frame runs after the
+                    frame runs after the      the AHB transfer is abandoned     resets; the AHB transfer is
+                    reset; or ends OKAY if                                      abandoned
+                    the core had acknowledged
+                    it before the reset, and
+                    the frame is then
+                    abandoned
+high-half write     ends with ERROR, and the  the word may or may not be        the word may or may not be
+                    word may or may not be    written; the AHB transfer is      written; the AHB transfer is
+                    written                   abandoned                         abandoned
+=================== ========================= ================================= ==============================
 
 No transfer is ever performed twice, and no transfer is invented: the core
-acts only on a request that it has seen rise since its own reset ended, and
-the request data is held in the fabric without reset. A kernel write that ends with ERROR can simply be repeated.
-An access that needs the core while CORE_RESET is 1 ends with ERROR without
-waiting for the core.
+acts only on a request that it has seen rise since its reset status ran out,
+and the request data is held in the fabric without reset. A kernel write
+that ends with ERROR, or that a fabric reset abandoned, can simply be
+repeated. After a fabric reset the core's acknowledge of an abandoned
+handshake may still be high for a few clk cycles, and the next START or high
+half then waits for it to fall.
 
 Tile ports
 ----------
@@ -305,11 +421,14 @@ scan_in      in   8     chain inputs
 scan_out     out  8     chain outputs
 ============ ==== ===== =====================================================
 
-Both sides of every tile port are registered. A pass begins with a one-cycle
-ctl_start while ctl_busy is low. It swaps the tile's two kernel SRAMs, so that
-the layer written since the last ctl_start becomes the current one. ctl_busy
+Both sides of every tile port are registered, except that res_ready steers
+the tile's result FIFO in the same cycle. The top drives it from a register.
+A pass begins with a one-cycle ctl_start while ctl_busy is low. It swaps the
+tile's two kernel SRAMs, so that the layer written since the last ctl_start
+becomes the current one. ctl_busy
 rises within two cycles and stays high until the pass's last result has been
-taken. The top ignores ctl_busy for four cycles after a ctl_start.
+taken. The top reads ctl_busy only before a ctl_start, to wait until every
+tile is idle, and takes the end of a pass from its last result at ``out_``.
 
 During a pass the tile takes H rows of 322 pixels in raster order: the
 strip's columns 320k-1 to 320k+320, where columns -1 and 1280 are zero
