@@ -71,6 +71,49 @@ if {$x < [$die xMax]} {
   puts $lef [rect $x [expr {$pin_edge - $m5_space}] [$die xMax] [$die yMax]]
 }
 
+# Tile wires beside the pins
+# The tile's router may run M5 into the open tracks beside a pin, and the top
+# then met such a wire end tip to tip (M5.S.2). Each M5 shape of the tile in
+# the open band, but for those on a pin's own track, is closed again, 40 nm
+# longer at each end for the deck's tip-to-tip spacing.
+set band_bottom [expr {$pin_edge - $m5_space}]
+set tip_space [expr {round(0.040 * $dbu)}]
+proc on_pin_track {x_low x_high} {
+  foreach box $::signal_pins {
+    if {$x_low < [lindex $box 2] && $x_high > [lindex $box 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+set wire_shape [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set closed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $wire_shape begin $wire
+  while {[$wire_shape next $shape]} {
+    if {[$shape isVia]} {
+      set layers [lmap box [[$shape getTechVia] getBoxes] {[$box getTechLayer] getName}]
+      if {"M5" ni $layers} {
+        continue
+      }
+    } elseif {[[$shape getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    if {[$shape yMax] + $tip_space <= $band_bottom || [on_pin_track [$shape xMin] [$shape xMax]]} {
+      continue
+    }
+    puts $lef [rect [$shape xMin] [expr {max([$shape yMin] - $tip_space, [$die yMin])}] \
+      [$shape xMax] [expr {min([$shape yMax] + $tip_space, [$die yMax])}]]
+    incr closed
+  }
+}
+puts "abstract: $closed tile shapes closed in the pin band"
+
 puts $lef "    LAYER M6 ;"
 set pitch [$m6 getPitchY]
 set half [expr {[$m6 getWidth] / 2}]
