@@ -1,26 +1,26 @@
 # Sign-off of every level from a clean build: layout to GDS and the views,
-# the whole sign-off of the tile and of the top side by side, and our own
-# checks. A level that fails does not stop the other; the target fails at
-# the end.
+# the whole sign-off of the tile and then of the top, which reads the tile's
+# verdict and power from the tile's run, and our own checks. A level that
+# fails does not stop the next one; the target fails at the end.
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-tile signoff-top
 
-signoff: route-tile views-tile route-top views-top
-	mkdir -p $(BUILD)/signoff
-	rm -f $(SIGNOFF_FAILED)
-	{ $(SIGNOFF) run signoff/cva_tile.toml -j 6 $(SIGNOFF_ARGS) > $(BUILD)/signoff/cva_tile.log 2>&1 \
-	    || echo "cva_tile sign-off" >> $(SIGNOFF_FAILED); } & \
-	{ $(SIGNOFF) run signoff/cva_top.toml -j 8 $(SIGNOFF_ARGS) > $(BUILD)/signoff/cva_top.log 2>&1 \
-	    || echo "cva_top sign-off" >> $(SIGNOFF_FAILED); } & \
-	wait
-	tail -n 4 $(BUILD)/signoff/cva_tile.log $(BUILD)/signoff/cva_top.log
+signoff: signoff-tile signoff-top
 	-$(MAKE) checks check-floorplan || echo "own checks" >> $(SIGNOFF_FAILED)
 	-$(PYTHON) scripts/check_route.py $(BUILD)/cva_tile/reports/9_eco.rpt --level cva_tile || echo "cva_tile route" >> $(SIGNOFF_FAILED)
 	-$(PYTHON) scripts/check_route.py $(BUILD)/cva_top/reports/9_eco.rpt --level cva_top || echo "cva_top route" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+signoff-tile: route-tile views-tile
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/cva_tile.toml -j 8 $(SIGNOFF_ARGS) || echo "cva_tile sign-off" >> $(SIGNOFF_FAILED)
+
+signoff-top: signoff-tile route-top views-top
+	$(SIGNOFF) run signoff/cva_top.toml -j 12 $(SIGNOFF_ARGS) || echo "cva_top sign-off" >> $(SIGNOFF_FAILED)
 
 # Bump feeds of the top for sign-off's drop analysis, from its routed outline
 # and M9 straps; rerun after a change of either and commit the result
