@@ -27,4 +27,16 @@ drc-fix-1     cva_top  ECO            +24.8   0     +6.7  0        0       6,015
 tile-route-2r cva_tile sign-off       +23.0   0     +12.2 n/a      0       5,592    first-signoff.rst
 top-route-3r  cva_top  sign-off       +12.6   0     +8.4  n/a      2 rules 5,727    top-signoff.rst
 flat-r3       cva_top  flat timing    +12.4   0     +8.9  n/a      n/a     n/a      top-signoff.rst
+hold-0        cva_top  ECO            +20.1   0     +8.9  0        0       5,727    top-hold.rst
+tile-hold-1   cva_tile ECO            +13.4   0     +12.8 0        0       5,496    top-hold.rst
+hold-1        cva_top  ECO            +5.9    0     +10.6 0        0       5,678    top-hold.rst
+hold-2        cva_top  ECO            +25.2   0     +5.3  0        0       5,823    top-hold.rst
+hold-3        cva_tile ECO            +15.1   0     +6.4  0        0       5,410    top-hold.rst
+hold-3        cva_top  ECO            +25.2   0     +2.4  0        0       5,597    top-hold.rst
+hold-3        cva_top  flat timing    +15.1   0     +2.4  n/a      n/a     n/a      top-hold.rst
+hold-4        cva_tile ECO            +12.6   0     +6.2  0        0       5,417    top-hold.rst
+hold-4        cva_top  ECO            +49.2   0     +2.7  0        0       5,583    top-hold.rst
+hold-4        cva_tile slack only     +16.0   0     +4.2  n/a      n/a     5,417    top-hold.rst
+hold-4        cva_top  slack only     +46.9   0     +1.3  n/a      n/a     5,583    top-hold.rst
+full-frame-1  cva_top  RTL bench      n/a     n/a   n/a   n/a      n/a     n/a      full-frame.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

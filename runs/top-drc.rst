@@ -1,0 +1,53 @@
+Top DRC: M6.W.2 and M5.S.2
+==========================
+
+Run ``top-route-3r`` failed two rules of the deck at the top, and nothing
+else::
+
+  rule/M6.W.2  898 markers  M6.W.2 : Max. vertical width of M6 : 640nm
+  rule/M5.S.2    2 markers  M5.S.2 : Min. vertical spacing between M5 : 40nm
+
+M6.W.2
+------
+
+The spine's M5 straps (0.216 um) meet the M8 straps (1.6 um) in stacks of
+vias, and the grid builder filled the whole crossing with cuts on each of
+V5, V6 and V7. The M6 and M7 pads of a stack take the array's size, so each
+M6 pad was 0.202 x 1.536 um, against M6's maximum of 0.64 um across the
+layer's direction. The tiles' M6 to M7 and M7 to M8 connections were not
+affected, since their M6 pins are narrow.
+
+The top's grid script now limits the M5 to M8 arrays to six rows of cuts at
+the 0.078 um pitch (flow/cva_top/pdn.tcl), which makes the pads 0.444 um
+tall. A DRC-only sign-off run on ``hold-2``, which has this grid, was
+stopped after 68 of its 365 windows to free the machine; those windows held
+no M6.W.2 marker. This was tried before as ``drc-fix-1`` and taken back only because
+that layout reached 8.19% of hold buffers; the hold buffers now stay under
+2% whatever the grid (runs/top-hold.rst). The static drop is judged by the
+clean run.
+
+M5.S.2
+------
+
+Both markers sat at (329.15, 155.41) um, in tile 3 (mirrored about the y
+axis), 0.09 um west of its res_data[18] pin and 0.11 um inside the tile.
+That is the second M5 track beside the pin, inside the port band, where the
+tile's abstract had left M5 open for the top. The top's router put a wire
+end there.
+
+The abstract left two M5 tracks open on each side of every pin, on the
+assumption that the tile's router keeps out of them. It does not: in the
+layout of run ``hold-4`` four tile wires run into that band beside a pin,
+up to 0.024 um below the band's bottom edge or 0.1 um into it (nets
+res_data[92], res_data[121], res_data[242] and net3646). Their ends are
+hidden from the top, so the top can end a wire 40 nm or less above one of
+them on the same track. The track position is not the cause: the mirrored
+pins lie on the top's M5 tracks in all four copies (the channel and the
+spine are odd multiples of half a pitch), and the router joined the pin of
+tile 3 straight from above in ``hold-4``.
+
+The abstract (flow/cva_tile/abstract.tcl) now closes every M5 shape of the
+tile in the band again, but for those on a pin's own track, 40 nm longer at
+each end than the shape, so that the top's wire ends keep the deck's
+tip-to-tip spacing. It closed 41 shapes on the tile of ``hold-4``. The same
+LEF serves all four copies.
