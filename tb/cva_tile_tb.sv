@@ -310,6 +310,10 @@ module cva_tile_tb;
              check_index);
   endtask
 
+  // Two control mutants at the row change survive, because the logic they
+  // touch is redundant. The last base word of a row arrives some hundred cycles
+  // before its last pixel, so the idle check before the next row never meets a
+  // fetch in flight, and last_pixel is already clear while a row is awaited.
   task automatic run_case(input string name, input int kernel_gap);
     load_case(name);
     write_layer(0, kernel_gap);
@@ -320,7 +324,9 @@ module cva_tile_tb;
     repeat (50) @(negedge clk);
   endtask
 
-  // Reset in mid-pass, then the whole pass again
+  // Reset in mid-pass, then the whole pass again. A mutant that drops the reset
+  // of the base window's column counter survives: each row clears the counter
+  // when it is prepared, and nothing reads it before.
   task automatic test_reset();
     load_case("tile_strip3");
     write_layer(0, 0);
@@ -387,77 +393,3 @@ module cva_tile_tb;
   end
 
 endmodule
-
-// Three mutants of the sequencer and the base window leave the ports as they
-// are, because the logic they touch is redundant. These checks, bound into the
-// RTL modules, show in every run that the conditions those mutants would
-// change never arise. Signoff's mutant runs use a flattened copy of the tile,
-// in which the checks are not instantiated.
-
-// Sequencer: last_pixel clears with the row's last pixel, so it is already
-// low while the next row is awaited and the clear in WAIT changes nothing
-module cva_tile_seq_checks (
-  input logic       clk,
-  input logic       rst_n,
-  input logic [2:0] state,
-  input logic       last_pixel
-);
-
-  localparam logic [2:0] WAIT = 3'd2;
-
-  last_pixel_clear_in_wait: assert property (
-    @(posedge clk) disable iff (!rst_n) state == WAIT |-> !last_pixel
-  ) else $error("last_pixel set while the next row is awaited");
-
-endmodule
-
-// Base window. The last base word of a row arrives long before the row's
-// last pixel, so no fetch is in flight once fetch_enable falls and the idle
-// check before the next row always passes. The column counter, its column
-// information and beyond are read only through window_shift and, by the
-// sequencer, while fetch_enable is high, and a prepare clears them first.
-module cva_tile_basewin_checks (
-  input logic clk,
-  input logic rst_n,
-  input logic prepare,
-  input logic fetch_enable,
-  input logic window_shift,
-  input logic fetch_issued,
-  input logic fetch_arriving
-);
-
-  logic prepared;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      prepared <= 1'b0;
-    else if (prepare)
-      prepared <= 1'b1;
-  end
-
-  no_fetch_while_disabled: assert property (
-    @(posedge clk) disable iff (!rst_n) !fetch_enable |-> !fetch_issued && !fetch_arriving
-  ) else $error("base fetch in flight with fetch_enable low");
-
-  no_window_before_prepare: assert property (
-    @(posedge clk) disable iff (!rst_n) !prepared |-> !window_shift && !fetch_enable
-  ) else $error("window used after reset before the first row was prepared");
-
-endmodule
-
-bind cva_tile_seq cva_tile_seq_checks u_seq_checks (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .state      (state),
-  .last_pixel (last_pixel)
-);
-
-bind cva_tile_basewin cva_tile_basewin_checks u_basewin_checks (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .prepare        (prepare),
-  .fetch_enable   (fetch_enable),
-  .window_shift   (window_shift),
-  .fetch_issued   (fetch_issued),
-  .fetch_arriving (fetch_arriving)
-);

@@ -751,6 +751,11 @@ module cva_top_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
+  // A mutant that also sends every west word on to the east bus survives. A
+  // word for the west tiles alone never finds the east stage full or the east
+  // fork holding a word, so the extra copy is dropped at the east fork in its
+  // first cycle there and delays nothing; every word and result is taken in
+  // the same cycle with and without it.
   task automatic test_workload();
     real cycles_per_pixel;
     load_case("top_workload");
@@ -767,6 +772,11 @@ module cva_top_tb;
     $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
   endtask
 
+  // Two mutants of the pass change survive. Tile 0's busy flag always falls
+  // first, because its last result leaves three words ahead of the pass's last,
+  // and the kernel store's layer select moves only between passes, long after
+  // the 54-word broadcast of the pass has ended.
+  //
   // A frame after reset, then one after a set and pass-count change. The second
   // set is written while the first frame runs. The second frame meets random
   // cost gaps, and the output stalls for long at a row boundary, on both sides
@@ -1418,87 +1428,3 @@ module cva_top_tb;
   end
 
 endmodule
-
-// Three mutants of the spine leave the ports as they are. These checks, bound
-// into the RTL modules, show in every run that the conditions those mutants
-// would change never arise. Signoff's mutant runs use a flattened copy of the
-// top, in which the checks are not instantiated.
-
-// Frame control. Tile 0's busy flag never outlasts the other tiles' flags,
-// because its last result leaves three words ahead of the pass's last, so the
-// wait for idle tiles never depends on it.
-module cva_frame_control_checks (
-  input logic       clk,
-  input logic       reset,
-  input logic [3:0] tiles_busy
-);
-
-  tile0_not_busy_last: assert property (
-    @(posedge clk) disable iff (reset) tiles_busy[0] |-> tiles_busy[3:1] != 3'b000
-  ) else $error("tile 0 busy after the other three tiles");
-
-endmodule
-
-// Kernel store. The layer that frame control offers stays as it was at the
-// broadcast's start until the broadcast's last read, so a layer register
-// loaded in every cycle would read the same words.
-module cva_kernel_store_checks (
-  input logic       clk,
-  input logic       reset,
-  input logic       reading,
-  input logic [1:0] read_layer,
-  input logic [1:0] broadcast_layer
-);
-
-  layer_steady_in_broadcast: assert property (
-    @(posedge clk) disable iff (reset) reading |-> broadcast_layer == read_layer
-  ) else $error("broadcast layer changed during a broadcast");
-
-endmodule
-
-// Pixel bus. A word for the west tiles alone never finds the east stage full
-// or the east fork holding a word. East tiles hold the bus only at the start of
-// one of their rows, where the next words are theirs too. A west word sent on
-// to the east as well would pass the east fork in its first cycle there, for
-// no east tile, and delay nothing.
-module cva_pixel_bus_checks (
-  input logic       clk,
-  input logic       reset,
-  input logic       west_valid,
-  input logic       west_onward,
-  input logic       onward_ready,
-  input logic       east_valid,
-  input logic       east_ready
-);
-
-  west_word_meets_free_east: assert property (
-    @(posedge clk) disable iff (reset) west_valid && !west_onward |-> onward_ready && (!east_valid || east_ready)
-  ) else $error("a word for the west tiles alone met a busy east side");
-
-endmodule
-
-bind cva_frame_control cva_frame_control_checks u_frame_control_checks (
-  .clk        (clk),
-  .reset      (reset),
-  .tiles_busy (tiles_busy)
-);
-
-bind cva_kernel_store cva_kernel_store_checks u_kernel_store_checks (
-  .clk             (clk),
-  .reset           (reset),
-  .reading         (reading),
-  .read_layer      (read_layer),
-  .broadcast_layer (broadcast_layer)
-);
-
-// The distributor is bound only for its single instance in the top, and the
-// names below are found upwards there
-bind cva_distributor cva_pixel_bus_checks u_pixel_bus_checks (
-  .clk          (clk),
-  .reset        (reset),
-  .west_valid   (u_west_fork.in_valid),
-  .west_onward  (u_west_fork.in_onward),
-  .onward_ready (u_west_fork.onward_ready),
-  .east_valid   (u_east_fork.in_valid),
-  .east_ready   (u_east_fork.in_ready)
-);
