@@ -1,7 +1,8 @@
 # Sign-off of every level from a clean build: layout to GDS and the views,
 # the whole sign-off of the tile and then of the top, which reads the tile's
 # verdict and power from the tile's run, and our own checks. A level that
-# fails does not stop the next one; the target fails at the end.
+# fails does not stop the next one; the target fails at the end. The cell
+# list, SLVT share and hold buffers are held on the final netlists.
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 SIGNOFF_ARGS ?=
@@ -10,6 +11,8 @@ SIGNOFF_ARGS ?=
 
 signoff: signoff-tile signoff-top
 	-$(MAKE) checks check-floorplan || echo "own checks" >> $(SIGNOFF_FAILED)
+	-$(MAKE) check-cells CHECK_NETLIST_cva_tile=$(BUILD)/cva_tile/views/cva_tile.v \
+	  CHECK_NETLIST_cva_top=$(BUILD)/cva_top/views/cva_top.v || echo "cell list of the final netlists" >> $(SIGNOFF_FAILED)
 	-$(PYTHON) scripts/check_route.py $(BUILD)/cva_tile/reports/9_eco.rpt --level cva_tile || echo "cva_tile route" >> $(SIGNOFF_FAILED)
 	-$(PYTHON) scripts/check_route.py $(BUILD)/cva_top/reports/9_eco.rpt --level cva_top || echo "cva_top route" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
