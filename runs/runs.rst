@@ -39,4 +39,9 @@ hold-4        cva_top  ECO            +49.2   0     +2.7  0        0       5,583
 hold-4        cva_tile slack only     +16.0   0     +4.2  n/a      n/a     5,417    top-hold.rst
 hold-4        cva_top  slack only     +46.9   0     +1.3  n/a      n/a     5,583    top-hold.rst
 full-frame-1  cva_top  RTL bench      n/a     n/a   n/a   n/a      n/a     n/a      full-frame.rst
+release-1.0   cva_tile ECO            +12.6   0     +6.2  0        0       5,417    release-1.0.rst
+release-1.0   cva_top  ECO            +14.1   0     +2.2  0        0       5,560    release-1.0.rst
+release-1.0   cva_tile sign-off       +16.0   0     +4.2  n/a      0       5,423    release-1.0.rst
+release-1.0   cva_top  sign-off       +18.3   0     +2.2  n/a      0       5,560    release-1.0.rst
+release-1.0   cva_top  flat timing    +12.6   0     +2.6  n/a      n/a     n/a      release-1.0.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

@@ -51,3 +51,22 @@ tile in the band again, but for those on a pin's own track, 40 nm longer at
 each end than the shape, so that the top's wire ends keep the deck's
 tip-to-tip spacing. It closed 41 shapes on the tile of ``hold-4``. The same
 LEF serves all four copies.
+
+Results
+-------
+
+Run ``release-1.0`` passed the deck at the top with no marker outside the
+rules that stock blocks break too::
+
+  PASS  drc  3 of 3 items passed
+    deck pass ran 258 rules
+    note the deck ran on 365 of the die's 1824 windows; --seed draws others
+    note 264763 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Sign-off runs the deck on a draw of windows, a fifth of the die here, as it
+did on ``top-route-3r``. The spine's via stacks are alike in every window
+along the spine, so the draw covers M6.W.2 well. M5.S.2 stood at one place,
+so a clean draw says less about it; the fix rests on the abstract, which now
+hides no tile wire in the band. The top's static drop stayed within its
+share: 0.51% on VDD and 0.46% on VSS against 2%. The grid check found every
+supply pin and shape connected.
