@@ -115,9 +115,9 @@ went into the plan, and the test or run that covers it, with its result.
      - moderate
      - Tile supply pins are short M6 pieces at the top's feed points, at most
        10 um apart; wide straps on M5; clocks of idle macros gated.
-     - The drop analysis of sign-off at both levels. Run ``tile-route-1``:
-       0.54% in the tile (``tile-route-2r``), against its share of 1.0%;
-       0.31% at the top, fed at its bumps (``top-route-3r``), against its
+     - The drop analysis of sign-off at both levels. Run ``release-1.0``:
+       0.54% in the tile, against its share of 1.0%;
+       0.51% at the top, fed at its bumps, against its
        share of 2.0%.
      - passes
    * - C1
@@ -127,8 +127,8 @@ went into the plan, and the test or run that covers it, with its result.
      - The top's analysis takes each tile's power from the tile's own
        sign-off run and draws it at the tile's M6 supply pins.
      - The power and drop checks of the top's sign-off run, whose total must
-       hold four tiles and the top's logic. Run ``top-route-3r``: 291.9 mW,
-       of which 283.1 mW are the four tiles at 70.8 mW each.
+       hold four tiles and the top's logic. Run ``release-1.0``: 291.4 mW,
+       of which 282.9 mW are the four tiles at 70.73 mW each.
      - passes
    * - C2
      - Nothing defines what starts a frame, so after a core reset in mid-frame
@@ -152,5 +152,5 @@ went into the plan, and the test or run that covers it, with its result.
      - The tile's own sign-off times its side against the budget, and the
        flat timing of ``make checks`` times the whole path with the four
        tiles in place.
-     - passes on ``flat-r3`` (setup +12.4 ps at SS, hold +8.9 ps at FF over
-       all paths); to be renewed on the release run
+     - passes on ``release-1.0`` (setup +12.6 ps at SS, hold +2.6 ps at FF
+       over all paths)
