@@ -70,3 +70,12 @@ so a clean draw says less about it; the fix rests on the abstract, which now
 hides no tile wire in the band. The top's static drop stayed within its
 share: 0.51% on VDD and 0.46% on VSS against 2%. The grid check found every
 supply pin and shape connected.
+
+The same pin on the four copies in ``release-1.0``: the top joins
+res_data[18] of tile 0 (mirrored about the x axis) and tile 2 (turned
+180 degrees) on the pin's own track from M4, and that of tile 1 on its own
+track with an M6 jog outside the tile. At tile 3 (mirrored about the y axis)
+it again comes down the second track west of the pin into the band, with an
+M5 end at 155.44 um and an M6 jog onto the pin, as in ``top-route-3r``. The
+tile has no M5 on that track in the band in this layout, and the abstract
+would now close it if it had, so the wire end is legal there.
