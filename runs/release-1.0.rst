@@ -85,6 +85,10 @@ repeated on the finished build, because a picture target run alongside them
 rebuilt the layout files with ``make -B``; the files came out byte for byte
 equal and the checks passed again.
 
-Not run: the long bench (``make long-bench``, run ``full-frame-1`` on the
-same RTL), and the hand-off set (``make handoff``), which this run's build
-serves but did not gather.
+After the run, ``make handoff HANDOFF_RUN=release-1.0`` in the same checkout
+gathered the hand-off set: 24 files and the manifest, which names commit
+d6a1aa5 with a clean tree. Its views were written again from the same layout
+files, since the picture target had made them look older than the layout.
+
+Not run on this commit: the long bench (``make long-bench``), whose run
+``full-frame-1`` used the same RTL.
