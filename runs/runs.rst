@@ -44,4 +44,5 @@ release-1.0   cva_top  ECO            +14.1   0     +2.2  0        0       5,560
 release-1.0   cva_tile sign-off       +16.0   0     +4.2  n/a      0       5,423    release-1.0.rst
 release-1.0   cva_top  sign-off       +18.3   0     +2.2  n/a      0       5,560    release-1.0.rst
 release-1.0   cva_top  flat timing    +12.6   0     +2.6  n/a      n/a     n/a      release-1.0.rst
+drc-seed-2    cva_top  sign-off drc   n/a     n/a   n/a   n/a      0       5,560    top-drc.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

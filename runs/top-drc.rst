@@ -79,3 +79,14 @@ it again comes down the second track west of the pin into the band, with an
 M5 end at 155.44 um and an M6 jog onto the pin, as in ``top-route-3r``. The
 tile has no M5 on that track in the band in this layout, and the abstract
 would now close it if it had, so the wire end is legal there.
+
+A second draw on the same build (``signoff run --only drc --seed 2``, run
+``drc-seed-2``) ran the deck on another 365 of the 1,824 windows of the top
+and passed too::
+
+  PASS  drc  3 of 3 items passed, 3658 s
+    note the deck ran on 365 of the die's 1824 windows; --seed draws others
+    note 266465 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The two draws may share windows, so together they cover at most two fifths
+of the die.

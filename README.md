@@ -68,8 +68,9 @@ Open items and known weaknesses:
   benches say why next to the closest test. Assertions bound into the RTL
   were tried and taken back, because sign-off's design check fails a bench
   that reaches inside the design, and no proof was made.
-- Sign-off's DRC runs the deck on a draw of windows, a fifth of each die;
-  the other windows were not checked in release-1.0.
+- Sign-off's DRC runs the deck on a draw of windows, a fifth of each die. A
+  second draw at the top passed as well (run drc-seed-2,
+  runs/top-drc.rst); the rest of each die was not checked.
 - The tiles' timing models are written with the 5% OCV in force, and the top
   derates their arcs again. That is pessimistic and was not measured.
 - The whole-frame run streams at full rate only, with kernel set 0 and one
