@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Run ``release-1.0``: ``make signoff SIGNOFF_ARGS=--release`` in a clean
-checkout of commit d6a1aa5 (tag v1.0), with an empty build folder. It
+checkout of commit d6a1aa5, with an empty build folder. It
 synthesized both levels, laid them out to GDS with their views, ran the
 whole sign-off of the tile and then of the top with the release bars, and
 then our own checks. It took 112 minutes. Both levels passed::

@@ -1,0 +1,14 @@
+Releases
+========
+
+A release is named by the commit that it was built from. It is rebuilt by
+cloning the repository, checking out that commit and running
+``make signoff SIGNOFF_ARGS=--release`` with an empty build folder; the
+release record gives the figures of the run that signed it off.
+
+======= ============ ============= ========================================= ==================
+Release Commit       Run           Verdicts                                  Record
+======= ============ ============= ========================================= ==================
+1.0     d6a1aa5ecde1 release-1.0   SIGNOFF PASS cva_tile (28 passed) and     release-1.0.rst
+                                   cva_top (30 passed); own checks pass
+======= ============ ============= ========================================= ==================
