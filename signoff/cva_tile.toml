@@ -23,6 +23,15 @@ sdc = ["constraints/cva_tile.shift.sdc"]
 # Port budgets of the partition, derived from the top's spine registers
 [[timing.port]]
 name = ["rst_n", "pix_*", "kern_*", "ctl_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.22]
+output_ns = [0.0, 0.22]
+
+# In shift the same spine registers drive and take these ports over the same
+# wire, so the outside share of each path keeps its functional 220 ps
+[[timing.port]]
+name = ["rst_n", "pix_*", "kern_*", "ctl_*", "res_*"]
+modes = ["shift"]
 input_ns = [0.0, 0.22]
 output_ns = [0.0, 0.22]
 
