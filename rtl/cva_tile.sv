@@ -81,6 +81,7 @@ module cva_tile
   logic               gather_request;
   logic [1:0]         gather_macro;
   logic [7:0]         gather_address;
+  logic [SLOTS-1:0]   gather_banks;
   logic               gather_issue;
   logic               gather_blocked;
   logic               base_request;
@@ -172,6 +173,7 @@ module cva_tile
     .gather_request    (gather_request),
     .gather_macro      (gather_macro),
     .gather_address    (gather_address),
+    .gather_banks      (gather_banks),
     .gather_issue      (gather_issue),
     .gather_blocked    (gather_blocked),
     .token_valid       (token_valid),
@@ -223,6 +225,7 @@ module cva_tile
     .gather_request     (gather_request),
     .gather_macro       (gather_macro),
     .gather_address     (gather_address),
+    .gather_banks       (gather_banks),
     .gather_issue       (gather_issue),
     .gather_blocked     (gather_blocked),
     .base_request       (base_request),

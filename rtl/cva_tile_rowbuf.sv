@@ -2,6 +2,7 @@
 // is granted per macro position, in the order pair write, base write, gather
 // read, base read. A gather read that meets a write on its macro position is
 // refused and the sequencer repeats it; a base read waits for a free cycle.
+// A gather read clocks only the banks that hold a slot some lane takes.
 module cva_tile_rowbuf
   import cva_pkg::*;
 (
@@ -24,6 +25,7 @@ module cva_tile_rowbuf
   input  logic          gather_request,
   input  logic [1:0]    gather_macro,
   input  logic [7:0]    gather_address,
+  input  logic [SLOTS-1:0]  gather_banks,
   input  logic          gather_issue,
   output logic          gather_blocked,
 
@@ -82,7 +84,7 @@ module cva_tile_rowbuf
       for (int b = 0; b < BANKS; b++) begin
         // Base words live in banks 0 to 3 only, so banks 4 to 7 never take
         // a base write, which would only clock them for nothing.
-        enable_next[MACROS*b+m] = pair_hit[m] | gather_hit[m] |
+        enable_next[MACROS*b+m] = pair_hit[m] | (gather_hit[m] & gather_banks[b]) |
                                   (base_write_hit[m] & (b < 4) & (base_write_bank == 2'(b))) |
                                   (base_read_hit[m] & (b < 4) & base_banks[b%4]);
         write_next[MACROS*b+m] = pair_hit[m] |

@@ -49,6 +49,7 @@ module cva_tile_seq
   output logic                gather_request,
   output logic [1:0]          gather_macro,
   output logic [7:0]          gather_address,
+  output logic [SLOTS-1:0]    gather_banks,
   output logic                gather_issue,
   input  logic                gather_blocked,
 
@@ -101,6 +102,7 @@ module cva_tile_seq
   logic              issue;
   logic              prime;
   logic              pixel_shift;
+  logic [4:0]        offset;
 
   // Token position
   assign tap_start = (tap_row == 2'd0) & (tap_column == 2'd0) & (tap_depth == 2'd0);
@@ -122,6 +124,19 @@ module cva_tile_seq
   assign gather_address = neighbour_address;
   assign issue = token_ready & ~gather_blocked;
   assign gather_issue = issue;
+
+  // Slot offset of the token; lane l takes slot offset + l, so only the
+  // banks from offset to offset + 3 are read
+  assign offset = neighbour_delta + {3'b000, tap_depth} + {2'b00, group, 2'b00} - 5'd1;
+
+  always_comb begin
+    for (int b = 0; b < SLOTS; b++) begin
+      gather_banks[b] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        gather_banks[b] = gather_banks[b] | (offset == 5'(b - l));
+      end
+    end
+  end
 
   // Unit controls
   assign pass_start = start & (state == IDLE);
@@ -297,7 +312,7 @@ module cva_tile_seq
     token_zero <= neighbour_zero;
     token_macro <= neighbour_macro;
     token_pair <= neighbour_pair;
-    token_offset <= neighbour_delta + {3'b000, tap_depth} + {2'b00, group, 2'b00} - 5'd1;
+    token_offset <= offset;
     kernel_address <= kernel_counter;
   end
 
