@@ -108,6 +108,7 @@ module cva_tile
   logic               neighbour_pair;
   logic               neighbour_zero;
   logic [4:0]         neighbour_delta;
+  logic               following_zero;
   logic               result_base_load;
   logic [7:0]         result_base;
 
@@ -160,6 +161,7 @@ module cva_tile
     .neighbour_pair    (neighbour_pair),
     .neighbour_zero    (neighbour_zero),
     .neighbour_delta   (neighbour_delta),
+    .following_zero    (following_zero),
     .row_prepare       (row_prepare),
     .fetch_enable      (fetch_enable),
     .window_shift      (window_shift),
@@ -261,6 +263,7 @@ module cva_tile
     .neighbour_pair    (neighbour_pair),
     .neighbour_zero    (neighbour_zero),
     .neighbour_delta   (neighbour_delta),
+    .following_zero    (following_zero),
     .result_base_load  (result_base_load),
     .result_base       (result_base)
   );

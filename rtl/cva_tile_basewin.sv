@@ -39,6 +39,7 @@ module cva_tile_basewin
   output logic          neighbour_pair,
   output logic          neighbour_zero,
   output logic [4:0]    neighbour_delta,
+  output logic          following_zero,
 
   // Base of the pixel whose last token is issued
   input  logic          result_base_load,
@@ -289,5 +290,6 @@ module cva_tile_basewin
   assign neighbour_pair = descriptor[0].pair;
   assign neighbour_zero = descriptor[0].zero;
   assign neighbour_delta = descriptor[0].delta;
+  assign following_zero = descriptor[1].zero;
 
 endmodule

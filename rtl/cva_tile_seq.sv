@@ -34,6 +34,7 @@ module cva_tile_seq
   input  logic                neighbour_pair,
   input  logic                neighbour_zero,
   input  logic [4:0]          neighbour_delta,
+  input  logic                following_zero,
   output logic                row_prepare,
   output logic                fetch_enable,
   output logic                window_shift,
@@ -103,6 +104,7 @@ module cva_tile_seq
   logic              prime;
   logic              pixel_shift;
   logic [4:0]        offset;
+  logic              next_tap_zero;
 
   // Token position
   assign tap_start = (tap_row == 2'd0) & (tap_column == 2'd0) & (tap_depth == 2'd0);
@@ -137,6 +139,12 @@ module cva_tile_seq
       end
     end
   end
+
+  // The kernel words read now belong to the next tap. A tap whose neighbour
+  // is zero multiplies zero operands, so its words are not read and the
+  // stale shadow stands in. Across a pixel's last tap the next descriptor
+  // may belong to a row not yet filled, so those words are always read.
+  assign next_tap_zero = (tap_depth == 2'd2) ? following_zero & ~tap_end : neighbour_zero;
 
   // Unit controls
   assign pass_start = start & (state == IDLE);
@@ -304,7 +312,7 @@ module cva_tile_seq
       kernel_read <= 1'b0;
     end else begin
       token_valid <= issue;
-      kernel_read <= issue | prime;
+      kernel_read <= (issue & ~next_tap_zero) | prime;
     end
     token_group <= group;
     token_first <= tap_start;
