@@ -38,6 +38,7 @@ module cva_tile_gather
   logic [5:0]           word_select [BANKS];
   logic [SLOTS-1:0]     slot_select [LANES];
   logic                 select_valid;
+  logic                 select_zero;
   logic                 select_group;
   logic                 select_first;
   logic                 select_last;
@@ -73,12 +74,14 @@ module cva_tile_gather
     end else begin
       select_valid <= token_valid;
     end
+    select_zero <= token_zero;
     select_group <= token_group;
     select_first <= token_first;
     select_last <= token_last;
   end
 
-  assign weight_load = select_valid & ~select_group;
+  // A zero tap keeps the previous weights, since its operands are zero
+  assign weight_load = select_valid & ~select_group & ~select_zero;
 
   // Macro and pair select per bank
   always_comb begin
