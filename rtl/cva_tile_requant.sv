@@ -74,10 +74,12 @@ module cva_tile_requant
   end
 
   always_ff @(posedge clk) begin
-    negative <= negative_next;
-    saturate <= saturate_next;
-    for (int v = 0; v < VALUES; v++) begin
-      low[v] <= low_next[v];
+    if (finished) begin
+      negative <= negative_next;
+      saturate <= saturate_next;
+      for (int v = 0; v < VALUES; v++) begin
+        low[v] <= low_next[v];
+      end
     end
   end
 
