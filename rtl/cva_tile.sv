@@ -55,11 +55,22 @@ module cva_tile
       kernel_valid <= kern_valid;
       start <= ctl_start;
     end
-    in_data <= pix_data;
-    kernel_write_address <= kern_addr;
-    kernel_data <= kern_data;
-    start_rows <= ctl_rows;
-    start_shift <= ctl_shift;
+  end
+
+  // Port data loads only in a cycle that transfers it. The writer takes a
+  // pixel one cycle after the port saw both valid and ready.
+  always_ff @(posedge clk) begin
+    if (pix_valid & pix_ready) begin
+      in_data <= pix_data;
+    end
+    if (kern_valid) begin
+      kernel_write_address <= kern_addr;
+      kernel_data <= kern_data;
+    end
+    if (ctl_start) begin
+      start_rows <= ctl_rows;
+      start_shift <= ctl_shift;
+    end
   end
 
   // Pass control
