@@ -57,10 +57,14 @@ module cva_kernel_store
       read_set <= broadcast_set;
       read_layer <= broadcast_layer;
     end
-    data_set <= read_set;
-    data_word <= read_word;
-    kern_addr <= data_word;
-    kern_data <= read_data[data_set];
+    if (reading) begin
+      data_set <= read_set;
+      data_word <= read_word;
+    end
+    if (data_valid) begin
+      kern_addr <= data_word;
+      kern_data <= read_data[data_set];
+    end
   end
 
   assign broadcast_busy = reading | data_valid | kern_valid;

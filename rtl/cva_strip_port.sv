@@ -38,11 +38,16 @@ module cva_strip_port
     end
   end
 
+  // Data loads only with its valid, and holds still in between
   always_ff @(posedge clk) begin
-    kern_addr <= kern_in_addr;
-    kern_data <= kern_in_data;
-    ctl_rows <= rows_in;
-    ctl_shift <= shift_in;
+    if (kern_in_valid) begin
+      kern_addr <= kern_in_addr;
+      kern_data <= kern_in_data;
+    end
+    if (start_in) begin
+      ctl_rows <= rows_in;
+      ctl_shift <= shift_in;
+    end
   end
 
 endmodule
