@@ -48,6 +48,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# Power at the workload: the Liberty part of release 1.0's 70.73 mW less 15%,
+# on top of the fixed 35.4 mW of the 26 SRAMs
+[[goal]]
+figure = "power_mw"
+max = 65.4
+
 # Layout under judgement: the live build by default, or a saved copy by -D
 [vars]
 synth = "build/synth/cva_tile/cva_tile.v"

@@ -53,6 +53,11 @@ lef = "$tile_views/cva_tile.lef"
 gds = "$tile_views/cva_tile.gds"
 lib = { slow = "$tile_views/cva_tile_slow.lib", typical = "$tile_views/cva_tile_typical.lib", fast = "$tile_views/cva_tile_fast.lib" }
 
+# Power at the workload: four tiles, the kernel store and the spine
+[[goal]]
+figure = "power_mw"
+max = 270
+
 # Layout under judgement: the live build by default, or a saved copy by -D
 [vars]
 tile_views = "build/cva_tile/views"
