@@ -101,14 +101,32 @@ Each lane holds two accumulator sets and adds into one of them each cycle.
 
 For a neighbour (r+dr, c+dc) and lane slot s, the needed input slot is
 s' = s + dd + b(r, c) - b(r+dr, c+dc). All lanes read the same neighbour
-pixel, so the gather reads it once from all eight banks and each lane
-selects its slot, or zero when s' lies outside 0 to 7. The three taps with
-the same (dr, dc) use the same pixel.
+pixel, and each lane selects its slot, or zero when s' lies outside 0 to 7.
+The three taps with the same (dr, dc) use the same pixel. A token's slot
+offset v is the input slot of lane 0, so lane l takes slot v + l, and the
+gather reads only the banks v to v + 3 that lie within 0 to 7: four banks at
+most, and none for a neighbour marked zero (outside the frame, or more than
+8 disparities from the centre). The sequencer computes v in the cycle that
+issues the token, from the same registers that feed the token's offset, and
+the row buffer registers the bank enables with the others.
 
 Writes of incoming pixels and reads and writes of base words take macro
 cycles from the gather only when they meet the macro being read. The clocks
 of macros that are neither read nor written in a cycle are gated by the
 SRAM wrappers.
+
+The kernel words that a token reads belong to the next tap. When that tap's
+neighbour is zero, its products are zero whatever the weights, so its two
+words are not read and the weight register keeps the previous tap's weights.
+Across a pixel's last tap the next neighbour's descriptor may belong to a
+row that is not filled yet, so those two words are always read.
+
+Register groups that hold data for a later valid cycle load only in the
+cycle that carries it: the tile's pixel, kernel and control port registers
+load with their valid or start, and the requantizer's output stage loads
+when a slot group finishes. At the top the kernel bus registers of the
+kernel store and of each strip port load with the kernel valid, and the
+tile's row count and shift with the pass start.
 
 Top
 ---
@@ -211,6 +229,17 @@ cells, inside the 7% limit but no longer small.
 The accumulator is a registered sum of four products added into a 24-bit
 accumulator: a carry-save stage and one carry-propagate adder in one cycle.
 The largest sum, 108 x 128 x 128, fits in 22 signed bits.
+
+The tile's worst setup path is the lane multiplier, from the gather's
+operand register to a lane's product register, and its worst hold is the
+pixel writer into a row-buffer macro's write data. The power changes of
+release 1.1 leave both as they were. The operand and product registers, the
+multipliers, the writer's pair registers and the macros' data inputs are
+unchanged. The new terms sit only in enables: the bank mask joins the row
+buffer's registered macro enables, a zero tap holds the weight register's
+clock gate shut, and the skipped kernel reads change only the kernel macro's
+enable. The macro clock branch is built as before. What moves either path is
+the layout, so each release record gives both slacks beside those of 1.0.
 
 The cost and output ports are registered within a few microns of their
 pins, which leaves about 400 ps inside for each. The AHB ports have 1.4 ns

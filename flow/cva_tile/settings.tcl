@@ -72,7 +72,9 @@ set repair_slew_margin 15
 # A lower target spreads the lane logic over the gather band, for the grid's
 # sake as much as for routing.
 set place_density 0.5
-set setup_margin 0.0
+# Setup repair works to 15 ps past the period at every stage. Without it the
+# lane multipliers, the tile's worst paths, end within a few ps of it.
+set setup_margin 15.0
 
 # Clock tree
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
