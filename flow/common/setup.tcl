@@ -112,9 +112,42 @@ proc scan_enable_tree {} {
 
 # Extraction of a routed stage, kept as its SPEF and read back for every
 # corner, since the kit has one set of extraction rules.
+# The stage's DEF is extracted in OpenROAD, with the kit's rules and the via
+# resistances of setRC.tcl, as sign-off extracts the layout. The router's own
+# extraction read 7% more wire capacitance, so the flow's hold at the fast
+# corner stood up to 6.6 ps above sign-off's at the tile's critical ends.
 proc read_routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/$name.spef
+  set via_ohms {}
+  set handle [open $::platform/setRC.tcl]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+      lappend via_ohms $via [expr {1000.0 * $kohms}]
+    }
+  }
+  close $handle
+  if {[llength $via_ohms] == 0} {
+    error "read_routed_parasitics: no via resistance in $::platform/setRC.tcl"
+  }
+
+  file mkdir $::results/logs
+  set script $::results/logs/extract_$name.tcl
+  set handle [open $script w]
+  foreach lef [concat $::kit_lefs $::env(EXTRA_LEFS)] {
+    puts $handle [list read_lef $lef]
+  }
+  puts $handle [list read_def $::results/$name.def]
+  puts $handle [list foreach {via ohms} $via_ohms {[[ord::get_db_tech] findLayer $via] setResistance $ohms}]
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle [list extract_parasitics -ext_model_file $::platform/rcx_patterns.rules]
+  puts $handle [list write_spef $::results/$name.spef]
+  close $handle
+  file delete $::results/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script \
+    > $::results/logs/extract_$name.log 2>@1
+  if {![file exists $::results/$name.spef]} {
+    error "read_routed_parasitics: extraction of $name wrote no SPEF, see $::results/logs/extract_$name.log"
+  }
+
   if {[llength $::corners] == 1} {
     read_spef $::results/$name.spef
   } else {
