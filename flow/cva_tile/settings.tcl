@@ -77,8 +77,11 @@ set setup_margin 0.0
 # Clock tree
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_clock_skew 30.0
-# Hold is repaired 6 ps further than the top needs, because flat timing
-# reads hold inside a block a few ps worse than the block alone.
+# Before routing, hold is repaired 4 ps beyond the ECO's margin, because
+# hold drops on the way to the routed database. Repaired to 10 ps, the worst
+# end read +5.7 ps on the global routes and +1.5 ps once extracted, and each
+# end left under the ECO's margin costs buffers on nets without extracted
+# wire (run hold-margin).
 set hold_margin 10.0
 
 # The SRAM clock gates hang on a branch of their own that reaches the macros
@@ -94,7 +97,9 @@ set macro_clock_tolerance 4.0
 
 # The ECO on the routed database repairs only what misses this hold margin.
 # New nets there have no extracted wire, so a wider margin brings long chains
-# of hold buffers.
+# of hold buffers. Sign-off wants 5 ps at the fast corner, reads hold up to
+# 0.7 ps below the flow at the SRAM inputs with the same extraction, and the
+# ECO lands up to 0.1 ps under its margin: 6 ps (run hold-margin).
 set eco_hold_margin 6.0
 
 # Routing

@@ -72,9 +72,11 @@ set setup_margin 0.0
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_clock_skew 30.0
 # Hold margin
-# Sign-off read hold within 0.5 ps of the flow's figure on the routed top
-# (run top-route-3r), so 2 ps is kept in hand.
-set hold_margin 2.0
+# Sign-off wants 5 ps of hold at the fast corner. With the same extraction,
+# sign-off reads hold at most 0.3 ps below the flow at any end of the routed
+# top, and the ECO can land 0.1 to 0.2 ps under its margin, so 6 ps is kept
+# at every stage (run hold-margin).
+set hold_margin 6.0
 
 # The SRAM clock gates hang on a branch of their own that reaches the macros
 # about 50 ps ahead of the registers at the slow corner, for the macros' input
@@ -87,9 +89,8 @@ set macro_branch_span {80 60}
 set macro_clock_lead 50.0
 set macro_clock_tolerance 4.0
 
-# The ECO on the routed database keeps the same margin. Sign-off read hold
-# within 0.5 ps of the flow's own figure on the routed top (run top-route-3r).
-set eco_hold_margin 2.0
+# The ECO on the routed database keeps the same margin.
+set eco_hold_margin 6.0
 
 # Routing
 # Detailed routing waits for setup and hold within this many ps.
