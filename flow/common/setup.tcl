@@ -110,12 +110,12 @@ proc scan_enable_tree {} {
   return $found
 }
 
-# Extraction of a routed stage, kept as its SPEF and read back for every
-# corner, since the kit has one set of extraction rules.
-# The stage's DEF is extracted in OpenROAD, with the kit's rules and the via
-# resistances of setRC.tcl, as sign-off extracts the layout. The router's own
-# extraction read 7% more wire capacitance, so the flow's hold at the fast
-# corner stood up to 6.6 ps above sign-off's at the tile's critical ends.
+# Extraction of a routed stage
+# The stage's DEF is extracted in OpenROAD with the kit's rules and the via
+# resistances of setRC.tcl, as sign-off extracts the layout, and the SPEF is
+# read back for every corner, since the kit has one set of rules. The
+# router's own extraction read 7% more wire capacitance, which put the flow's
+# hold at the fast corner up to 6.6 ps above sign-off's at the tile's ends.
 proc read_routed_parasitics {name} {
   set via_ohms {}
   set handle [open $::platform/setRC.tcl]
@@ -130,7 +130,7 @@ proc read_routed_parasitics {name} {
   }
 
   file mkdir $::results/logs
-  set script $::results/logs/extract_$name.tcl
+  set script $::results/logs/extract_$name.[pid].tcl
   set handle [open $script w]
   foreach lef [concat $::kit_lefs $::env(EXTRA_LEFS)] {
     puts $handle [list read_lef $lef]
@@ -139,14 +139,18 @@ proc read_routed_parasitics {name} {
   puts $handle [list foreach {via ohms} $via_ohms {[[ord::get_db_tech] findLayer $via] setResistance $ohms}]
   puts $handle "define_process_corner -ext_model_index 0 X"
   puts $handle [list extract_parasitics -ext_model_file $::platform/rcx_patterns.rules]
-  puts $handle [list write_spef $::results/$name.spef]
+  set partial $::results/$name.spef.[pid]
+  puts $handle [list write_spef $partial]
   close $handle
-  file delete $::results/$name.spef
+
+  # Other stages may be reading the last SPEF, so the new one replaces it whole.
   exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script \
     > $::results/logs/extract_$name.log 2>@1
-  if {![file exists $::results/$name.spef]} {
+  if {![file exists $partial]} {
     error "read_routed_parasitics: extraction of $name wrote no SPEF, see $::results/logs/extract_$name.log"
   }
+  file rename -force $partial $::results/$name.spef
+  file delete $script
 
   if {[llength $::corners] == 1} {
     read_spef $::results/$name.spef
