@@ -73,9 +73,10 @@ set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_clock_skew 30.0
 # Hold margin
 # Sign-off wants 5 ps of hold at the fast corner. With the same extraction,
-# sign-off reads hold at most 0.3 ps below the flow at any end of the routed
-# top, and the ECO can land 0.1 to 0.2 ps under its margin, so 6 ps is kept
-# at every stage (run hold-margin).
+# sign-off reads hold up to 0.84 ps below the flow at the input ports, where
+# the flow refers the budgets to one register for all three corners, and the
+# ECO can land 0.1 ps under its margin. So 6 ps is kept at every stage (run
+# hold-margin).
 set hold_margin 6.0
 
 # The SRAM clock gates hang on a branch of their own that reaches the macros
