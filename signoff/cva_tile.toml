@@ -71,3 +71,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops, stitches the chains, opens the inferred clock gates and gates each scan output with scan_en"
+
+# Planted faults in the power savings of the gather and the kernel reads
+[[fault]]
+patch = "tests/faults/bank_mask_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/kernel_skip_wrong_neighbour.patch"
+fails = "bench"
