@@ -466,8 +466,9 @@ def main(argv=None):
     report_path = args.report or os.path.join(os.path.dirname(power_dir), "report.json")
     with open(need(report_path)) as handle:
         report = json.load(handle)
-    figures = report.get("figures", report)
-    for key in ("power_mw", "workload_ns"):
+    figures = dict(report.get("figures", report))
+    flow_mode = "power_mw" not in figures and "liberty_mw" in figures
+    for key in ("liberty_mw" if flow_mode else "power_mw", "workload_ns"):
         if key not in figures:
             fail(f"{report_path}: no figure {key}")
     with open(need(args.limits), "rb") as handle:
@@ -485,7 +486,7 @@ def main(argv=None):
 
     # Every cell of the netlist needs its row and every powered row its cell.
     for inst in design.cells:
-        if inst not in table_rows:
+        if inst not in table_rows and design.kind[inst] != "physical":
             fail(f"{args.netlist}: instance {inst} has no row in the power table")
     for inst, (cell, *values) in table_rows.items():
         if inst not in design.cells and values[3] != 0.0:
@@ -569,6 +570,14 @@ def main(argv=None):
             add("other logic", values, share)
 
     total = [sum(entry[i] for entry in groups.values()) for i in range(4)]
+    if flow_mode:
+        # The flow's estimate states its Liberty part; the allowance and blocks are added here.
+        table_liberty = sum(entry[3] for name, entry in groups.items()
+                            if name not in ("fixed SRAM allowance", "blocks at their own run"))
+        if abs(table_liberty - figures["liberty_mw"]) > TOLERANCE * figures["liberty_mw"]:
+            fail(f"the table's Liberty power is {table_liberty:.4f} mW, the flow's report {figures['liberty_mw']:.4f} mW")
+        figures["power_mw"] = figures["liberty_mw"] + groups["fixed SRAM allowance"][3] + \
+            groups.get("blocks at their own run", [0, 0, 0, 0])[3]
     signoff_total = figures["power_mw"]
     if abs(total[3] - signoff_total) > TOLERANCE * signoff_total:
         fail(f"groups add up to {total[3]:.4f} mW, the run's power_mw is {signoff_total:.4f} mW "
@@ -660,7 +669,7 @@ def main(argv=None):
     out.append(heading(title, "-"))
     out.append(f"Power table {power_dir}/instances.tsv, activity {args.activity}/activity.tcl, "
                f"netlist {args.netlist}, figures {report_path}.\n")
-    out.append(f"Total {total[3]:.3f} mW against the run's power_mw {signoff_total:.3f} mW "
+    out.append(f"Total {total[3]:.3f} mW against the run's {'Liberty part plus allowances' if flow_mode else 'power_mw'} {signoff_total:.3f} mW "
                f"({100 * (total[3] / signoff_total - 1):+.4f}%); Liberty part {liberty:.3f} mW. "
                f"Workload {figures['workload_ns']:.2f} ns, {cycles:.0f} cycles of clk, "
                f"{pixels} output pixels ({cycles / pixels:.2f} cycles a pixel).\n")
