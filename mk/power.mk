@@ -37,6 +37,8 @@ POWER_STAGES := 6_detail_place 7_cts 9_eco
 STAGE ?= 9_eco
 POWER_TEST_cva_tile := strip0
 POWER_TEST_cva_top := workload
+POWER_BENCH_FILES_cva_tile := tb/cva_tile_tb.sv
+POWER_BENCH_FILES_cva_top := rtl/cva_pkg.sv tb/cva_top_tb.sv
 POWER_BLOCK_NETLISTS_cva_tile :=
 POWER_BLOCK_NETLISTS_cva_top = $(BUILD)/cva_tile/views/cva_tile.v
 TILE_REPORT ?= $(BUILD)/signoff/cva_tile/report.json
@@ -56,11 +58,11 @@ $(BUILD)/%/power/$(1)/netlist.v: $(BUILD)/%/$(1).odb
 	$$(call stage_netlist,$$<,$$@)
 
 $(BUILD)/%/power/$(1)/activity.saif: $(BUILD)/%/power/$(1)/netlist.v scripts/power_sim.py scripts/netlist.py \
-    $(SIM_MODELS) tb/%_tb.sv $$$$(POWER_BLOCK_NETLISTS_$$$$*)
+    $(SIM_MODELS) $$$$(POWER_BENCH_FILES_$$$$*) $$$$(POWER_BLOCK_NETLISTS_$$$$*)
 	rm -rf $$(@D)/obj $$@
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_sim.py generate --netlist $$< \
 	  $$(addprefix --netlist ,$$(POWER_BLOCK_NETLISTS_$$*)) $$(addprefix --model ,$(SIM_MODELS)) \
-	  --bench $$*_tb --bench-file tb/$$*_tb.sv --out $$(@D)
+	  --bench $$*_tb $$(addprefix --bench-file ,$$(POWER_BENCH_FILES_$$*)) --out $$(@D)
 	$$(call power_sim_build,$$(@D))
 	$$(call power_sim_run,$$(@D),+test=$$(POWER_TEST_$$*) +period_ns=0.68966,$$(@D)/run.log.tmp)
 	mv $$(@D)/activity.saif $$(@D)/activity.saif.tmp && mv $$(@D)/run.log.tmp $$(@D)/run.log && mv $$(@D)/activity.saif.tmp $$@
@@ -82,3 +84,22 @@ $(foreach stage,$(POWER_STAGES),$(eval $(call power_stage_files,$(stage))))
   $(BUILD)/$(level)/power/$(stage)/netlist.v $(BUILD)/$(level)/power/$(stage)/activity.saif \
   $(BUILD)/$(level)/power/$(stage)/activity.tcl \
   $(BUILD)/$(level)/reports/$(stage)_power.rpt))
+
+# The record of a build's power: sign-off's breakdown of each level, the
+# flow's estimate at placement, after CTS and after routing against it, and
+# the breakdowns themselves
+POWER_RECORD ?= runs/power-breakdown.rst
+POWER_RECORD_STAGES_cva_tile ?= $(POWER_STAGES)
+POWER_RECORD_STAGES_cva_top ?= 6_detail_place 9_eco
+POWER_RECORD_NOTES ?=
+record_level = $(1)=$(POWER_DIR)/signoff_$(1).json$(foreach stage,$(POWER_RECORD_STAGES_$(1)),,$(stage):$(BUILD)/$(1)/power/$(stage)/breakdown.json)
+
+.PHONY: power-record
+power-record: power-breakdown scripts/power_record.py \
+    $(foreach level,cva_tile cva_top,$(foreach stage,$(POWER_RECORD_STAGES_$(level)),$(BUILD)/$(level)/power/$(stage)/breakdown.rst))
+	$(PYTHON) scripts/power_record.py --title "Power breakdown of release 1.0" \
+	  $(foreach note,$(POWER_RECORD_NOTES),--note "$(note)") \
+	  --level "$(call record_level,cva_tile)" --level "$(call record_level,cva_top)" \
+	  $(foreach level,cva_tile cva_top,--include $(POWER_DIR)/signoff_$(level).rst \
+	    $(foreach stage,$(POWER_RECORD_STAGES_$(level)),--include $(BUILD)/$(level)/power/$(stage)/breakdown.rst)) \
+	  --out $(POWER_RECORD)
