@@ -17,11 +17,12 @@ power_sim_run = timeout $(POWER_SIM_SECONDS) $(1)/obj/sim +verilator+seed+1 $(2)
   || { tail -20 $(3); exit 1; }
 
 # Power of a saved stage in laypnr, on four threads
+POWER_THREADS ?= 4
 # $(1) stage
 define power_stage_rule
 $(BUILD)/%/reports/$(1)_power.rpt: $(BUILD)/%/$(1).odb $(BUILD)/%/power/$(1)/activity.tcl \
     flow/common/power.tcl flow/common/setup.tcl flow/common/clock.tcl
 	$$(call layout_stage,$$*,common/power.tcl,STAGE=$(1) ACTIVITY_SAIF=$(BUILD)/$$*/power/$(1)/activity.saif \
-	  SAIF_SCOPE=power_dump/$$*_tb/dut POWER_OUT=$(BUILD)/$$*/power/$(1) THREADS=4,power_$(1))
+	  SAIF_SCOPE=power_dump/$$*_tb/dut POWER_OUT=$(BUILD)/$$*/power/$(1) THREADS=$(POWER_THREADS),power_$(1))
 endef
 $(foreach stage,$(POWER_STAGES),$(eval $(call power_stage_rule,$(stage))))
