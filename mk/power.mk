@@ -91,14 +91,15 @@ $(foreach stage,$(POWER_STAGES),$(eval $(call power_stage_files,$(stage))))
 POWER_RECORD ?= runs/power-breakdown.rst
 POWER_RECORD_STAGES_cva_tile ?= $(POWER_STAGES)
 POWER_RECORD_STAGES_cva_top ?= 6_detail_place 9_eco
-POWER_RECORD_NOTES ?=
+POWER_RUN ?= release-1.0
+POWER_COMMIT ?= d6a1aa5
 record_level = $(1)=$(POWER_DIR)/signoff_$(1).json$(foreach stage,$(POWER_RECORD_STAGES_$(1)),,$(stage):$(BUILD)/$(1)/power/$(stage)/breakdown.json)
 
 .PHONY: power-record
 power-record: power-breakdown scripts/power_record.py \
     $(foreach level,cva_tile cva_top,$(foreach stage,$(POWER_RECORD_STAGES_$(level)),$(BUILD)/$(level)/power/$(stage)/breakdown.rst))
-	$(PYTHON) scripts/power_record.py --title "Power breakdown of release 1.0" \
-	  $(foreach note,$(POWER_RECORD_NOTES),--note "$(note)") \
+	$(PYTHON) scripts/power_record.py --title "Power breakdown of $(POWER_RUN)" \
+	  --run $(POWER_RUN) --commit $(POWER_COMMIT) --build $(BREAKDOWN_BUILD) \
 	  --level "$(call record_level,cva_tile)" --level "$(call record_level,cva_top)" \
 	  $(foreach level,cva_tile cva_top,--include $(POWER_DIR)/signoff_$(level).rst \
 	    $(foreach stage,$(POWER_RECORD_STAGES_$(level)),--include $(BUILD)/$(level)/power/$(stage)/breakdown.rst)) \

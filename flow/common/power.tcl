@@ -226,6 +226,7 @@ set table [open $out_dir/instances.tsv w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set scene [sta::cmd_scene]
 set unannotated 0
+set on_clock 0
 set pins_seen 0
 set macros [dict create]
 foreach inst [get_cells *] {
@@ -255,7 +256,10 @@ foreach inst [get_cells *] {
       continue
     }
     incr pins_seen
-    if {[lindex [get_property $pin activity] 2] ne "user"} {
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin eq "clock"} {
+      incr on_clock
+    } elseif {$origin ne "user"} {
       incr unannotated
     }
   }
@@ -281,8 +285,13 @@ dict for {group entry} $groups {
 }
 out "stage $stage, corner typical, parasitics [expr {$routed ? {extracted} : {estimated from the placement}}]"
 out "activity $::env(ACTIVITY_SAIF) (scope $::env(SAIF_SCOPE)), [format %.2f $workload_ns] ns"
-out [format "annotated pins: %d of %d (%.2f%%)" [expr {$pins_seen - $unannotated}] $pins_seen \
-  [expr {100.0 * ($pins_seen - $unannotated) / max($pins_seen, 1)}]]
+# Pins of the free-running clock network keep the clock's own activity,
+# which the timer puts before any other.
+out [format "pins: %d annotated by the run, %d on the free-running clock network at the clock's activity, %d with neither" \
+  [expr {$pins_seen - $unannotated - $on_clock}] $on_clock $unannotated]
+if {$unannotated > 0.01 * $pins_seen} {
+  error "$unannotated of $pins_seen pins have no activity from the run"
+}
 if {!$built_tree} {
   out "clock tree: a trial tree of [llength $trial_tree] cells built in this session, not saved; $trial_annotated of them take their branch's activity"
 }
