@@ -402,15 +402,18 @@ def tile_minimum(case_dir):
                         zero = hw_zero or column_out
                         tokens = 6  # three depths x two slot groups
                         counts["tokens"] += tokens
-                        if not hw_zero:
-                            counts["hw_gather_tokens"] += tokens
-                        if zero:
-                            continue
-                        counts["needed_tokens"] += tokens
+                        banks = 0
                         for dd in (-1, 0, 1):
                             for group in (0, 1):
                                 v = delta + dd + 4 * group
-                                counts["needed_banks"] += max(0, min(SLOTS - 1, v + 3) - max(0, v) + 1)
+                                banks += max(0, min(SLOTS - 1, v + 3) - max(0, v) + 1)
+                        if not hw_zero:
+                            counts["hw_gather_tokens"] += tokens
+                            counts["hw_gather_banks"] += banks
+                        if zero:
+                            continue
+                        counts["needed_tokens"] += tokens
+                        counts["needed_banks"] += banks
     counts["rows"] = rows * passes
     counts["passes"] = passes
     counts["layers_written"] = passes
@@ -752,7 +755,7 @@ def main(argv=None):
         kn = sram.get("kernel", {"edges": 0, "writes": 0})
         rb_reads = rb["edges"] - rb["writes"]
         kn_reads = kn["edges"] - kn["writes"]
-        hw_gather = 8 * minimum["hw_gather_tokens"]
+        hw_gather = minimum["hw_gather_banks"]
         base_reads_hw = rb_reads - hw_gather
         layer_writes = KERN_WORDS * minimum["layers_written"]
         rows = [
@@ -782,10 +785,10 @@ def main(argv=None):
             f"{minimum['needed_tokens'] / px:.2f} a neighbour that the data flow needs (also not outside the "
             f"frame's columns, which the tile reads as zero words). A needed token with slot offset "
             f"v = base difference + depth offset + 4 x group needs banks v..v+3 within 0..7 of the neighbour's "
-            f"macro. The tile reads all eight banks for each token it does not mark zero: "
-            f"{8 * minimum['hw_gather_tokens'] / px:.2f} gather edges a pixel, and reads one kernel word for every "
-            f"token issued ({tokens_px:.0f} a pixel) plus two at the start of each pass. Base reads are the measured "
-            f"reads less that gather count.\n")
+            f"macro. The tile reads those banks for each token it does not mark zero: "
+            f"{minimum['hw_gather_banks'] / px:.2f} gather edges a pixel. It reads one kernel word for every issued "
+            f"token whose next tap has a neighbour it does not mark zero, both words of each pixel's first tap, and "
+            f"two at the start of each pass. Base reads are the measured reads less that gather count.\n")
         result["minimum"] = dict(minimum)
 
     text = "\n".join(out)
