@@ -101,3 +101,14 @@ What is not checked
   target. No netlist has run a whole frame.
 - The expected words come from the same model that the design was built to,
   so a misreading shared by both would pass.
+
+Run full-frame-2: the RTL of release 1.1
+----------------------------------------
+
+``make -j2 BUILD=build/lb long-bench`` ran the same two frames on the RTL of
+commit 64cc2fd, which holds the power changes of release 1.1 (the bank mask,
+the kernel-read skip, the held weights and the gated data registers), with
+the same seed and vectors. Every result word matched the model, and the
+figures are those of full-frame-1 to the cycle: 13,863,332 frame cycles at
+P = 1 and 41,589,836 at P = 3, 13.538 cycles a pixel, 13.536 over the steady
+rows of each pass, and 73 cycles from START to the first cost word.
