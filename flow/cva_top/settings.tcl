@@ -66,7 +66,10 @@ set sync_second_stage second_stage
 # Slew repair keeps this many percent in hand for the routed wires.
 set repair_slew_margin 15
 set place_density 0.6
-set setup_margin 0.0
+# Setup repair works to 10 ps past the period, since paths from the tiles'
+# outputs to the spine's clock gate enables and the soft-argmin's adders end
+# near it after routing.
+set setup_margin 10.0
 
 # Clock tree
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
