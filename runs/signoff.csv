@@ -17,11 +17,11 @@ cva_top,core_area_um2,179153
 cva_top,die_area_um2,179420
 cva_top,excepted_endpoints,480
 cva_top,exceptions,14
-cva_top,hold_slack_ns,0.0063
+cva_top,hold_slack_ns,0.00629
 cva_top,max_delays_ns,0.68966
 cva_top,period_ns,0.68966
-cva_top,power_mw,244.122
-cva_top,setup_slack_ns,0.0207
+cva_top,power_mw,244.121
+cva_top,setup_slack_ns,0.020865
 cva_top,synth_cells,25244
-cva_top,timed_endpoints,44832
+cva_top,timed_endpoints,44974
 cva_top,wire_length_um,457574
