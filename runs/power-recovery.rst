@@ -106,6 +106,18 @@ the flow, against +12.6 ps in release-1.0. Setup repair had worked to a zero
 margin. With a 15 ps margin (run margin-1) the tile ended at +34.5 ps with
 SLVT at 16.9% of cells, and its cell area fell from 5,463 to 5,435 um2.
 
+Not changed
+-----------
+
+The clock tree's structure and the threshold-voltage mix were left as they
+were. The tree fell from 4.95 to 4.38 mW (release-1.1) as registers moved
+behind clock gates, and most of the remaining register power is the lane
+products and accumulators, which are clocked on every token. Holding them
+through zero tokens needs a zero mask or a multiplexer in the accumulator
+loop, which had 17 ps of slack in release 1.0, so it was not tried. SLVT rose
+from 8.7% to 16.8% of the tile's cells with the 15 ps setup margin; their
+extra leakage at TT is 0.03 mW.
+
 Not checked
 -----------
 

@@ -11,4 +11,7 @@ Release Commit       Run           Verdicts                                  Rec
 ======= ============ ============= ========================================= ==================
 1.0     d6a1aa5ecde1 release-1.0   SIGNOFF PASS cva_tile (28 passed) and     release-1.0.rst
                                    cva_top (30 passed); own checks pass
+1.1     404e9d8ca533 release-1.1   SIGNOFF PASS cva_tile (30 passed) and     release-1.1.rst
+                                   cva_top (31 passed), lock included; own
+                                   checks pass
 ======= ============ ============= ========================================= ==================

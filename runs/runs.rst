@@ -45,4 +45,34 @@ release-1.0   cva_tile sign-off       +16.0   0     +4.2  n/a      0       5,423
 release-1.0   cva_top  sign-off       +18.3   0     +2.2  n/a      0       5,560    release-1.0.rst
 release-1.0   cva_top  flat timing    +12.6   0     +2.6  n/a      n/a     n/a      release-1.0.rst
 drc-seed-2    cva_top  sign-off drc   n/a     n/a   n/a   n/a      0       5,560    top-drc.rst
+power-1       cva_tile ECO            +17.9   0     +6.4  0        0       5,394    power-recovery.rst
+power-1       cva_tile sign-off power n/a     n/a   n/a   n/a      n/a     5,394    power-recovery.rst
+power-1       cva_top  clock tree     -122.5  -496  +3.0  n/a      n/a     5,574    power-recovery.rst
+hold-margin   cva_tile ECO            +15.9   0     +5.9  0        0       5,415    hold-margin.rst
+hold-margin   cva_top  ECO            +5.0    0     +6.2  0        0       5,627    hold-margin.rst
+hold-margin   cva_tile slack only     +16.0   0     +6.0  n/a      n/a     5,415    hold-margin.rst
+hold-margin   cva_top  slack only     +5.0    0     +6.3  n/a      n/a     5,627    hold-margin.rst
+hold-margin   cva_top  flat timing    +5.0    0     +6.1  n/a      n/a     n/a      hold-margin.rst
+hold-margin-r cva_top  ECO            +63.5   0     +6.3  0        0       5,607    hold-margin.rst
+hold-margin-r cva_top  slack only     +63.6   0     +6.3  n/a      n/a     5,607    hold-margin.rst
+hold-margin-r cva_top  flat timing    +15.9   0     +6.1  n/a      n/a     n/a      hold-margin.rst
+flow-power-1  cva_tile power, place   n/a     n/a   n/a   n/a      n/a     n/a      power-breakdown.rst
+flow-power-1  cva_tile power, CTS     n/a     n/a   n/a   n/a      n/a     n/a      power-breakdown.rst
+flow-power-1  cva_tile power, ECO     n/a     n/a   n/a   n/a      n/a     n/a      power-breakdown.rst
+power-2       cva_tile ECO            +6.1    0     +5.8  0        0       5,463    power-recovery.rst
+power-2       cva_tile sign-off power n/a     n/a   n/a   n/a      n/a     5,463    power-recovery.rst
+margin-1      cva_tile ECO            +34.5   0     +6.3  0        0       5,435    power-recovery.rst
+full-frame-2  cva_top  RTL bench      n/a     n/a   n/a   n/a      n/a     n/a      full-frame.rst
+rc-1          cva_tile ECO            +38.0   0     +6.0  0        0       5,439    release-1.1.rst
+rc-1          cva_top  ECO            +20.7   0     +6.3  0        0       5,616    release-1.1.rst
+rc-1          cva_tile sign-off       +38.0   0     +5.7  n/a      0       5,445    release-1.1.rst
+rc-1          cva_top  flat timing    +16.5   0     +6.3  n/a      n/a     n/a      release-1.1.rst
+rc-1          cva_top  sign-off       +20.9   0     +6.3  n/a      0       5,616    release-1.1.rst
+flow-power-2  cva_tile power, place   n/a     n/a   n/a   n/a      n/a     n/a      power-breakdown-1.1.rst
+flow-power-2  cva_tile power, ECO     n/a     n/a   n/a   n/a      n/a     n/a      power-breakdown-1.1.rst
+release-1.1   cva_tile ECO            +38.0   0     +6.0  0        0       5,439    release-1.1.rst
+release-1.1   cva_top  ECO            +20.7   0     +6.3  0        0       5,616    release-1.1.rst
+release-1.1   cva_tile sign-off       +38.0   0     +5.7  n/a      0       5,445    release-1.1.rst
+release-1.1   cva_top  sign-off       +20.9   0     +6.3  n/a      0       5,616    release-1.1.rst
+release-1.1   cva_top  flat timing    +16.5   0     +6.3  n/a      n/a     n/a      release-1.1.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
