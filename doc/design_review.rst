@@ -5,7 +5,8 @@ Before any design work the plan was read against the requirements in three
 independent readings, each given only the requirements and the plan. The
 first worked through normal operation, the second through limits, errors and
 mode changes, and the third recomputed the budgets. A second reading of the
-plan added the cases C1 and C2. Each row gives the failing case as it was shown, the fix that
+plan added the cases C1 and C2, and a reading of release 1.0 before the power
+work of release 1.1 added G1 to G4. Each row gives the failing case as it was shown, the fix that
 went into the plan, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -154,3 +155,42 @@ went into the plan, and the test or run that covers it, with its result.
        tiles in place.
      - passes on ``release-1.0`` (setup +12.6 ps at SS, hold +2.6 ps at FF
        over all paths)
+   * - G1
+     - Hold at FF is met with +2.2 ps at the top, +4.2 ps in the tile and
+       +2.6 ps flat in release 1.0, and the flow reads hold 1.4 to 2 ps
+       better than sign-off, so a new layout can miss it.
+     - moderate
+     - The flow's routed stages extract the layout as sign-off does, which
+       closed the gap to under 0.9 ps (run hold-margin); the ECO then keeps
+       6 ps at both levels, and the tile's repair before routing 10 ps.
+     - The slack check of each level's sign-off and the flat timing of
+       ``make checks``, held to at least +5 ps at FF.
+     - passes on the release build of 1.1: tile +5.7 ps, top +6.3 ps,
+       flat +6.3 ps
+   * - G2
+     - The tile's pixel, kernel, control and result port budget had no
+       mode, so the functional 220 ps bound the shift mode without saying so.
+     - minor
+     - The entry binds in func, and a second entry states the shift budget:
+       220 ps, since the same spine registers and wire drive and take these
+       ports in both modes.
+     - The sdc check of the tile's sign-off in both modes.
+     - passes
+   * - G3
+     - The tile's worst setup path (the lane multiplier, +16.0 ps) and worst
+       hold path (the writer into a row-buffer SRAM's write data, +4.2 ps) had
+       no statement of what the power changes do to them.
+     - minor
+     - The plan states that the changes touch only enables, not these paths.
+       Setup repair now works to a 15 ps margin in the tile.
+     - The release record compares both with release 1.0.
+     - tile setup +38.0 ps (accumulator, now the worst), hold +5.7 ps on
+       the same writer-to-SRAM class
+   * - G4
+     - The README and the release record named a tag v1.0 that the
+       repository does not carry.
+     - minor
+     - Releases are named by commit in runs/releases.rst, with the run and
+       verdicts of each.
+     - runs/releases.rst
+     - done

@@ -112,9 +112,10 @@ Scan
 ----
 
 Scan is full, with 44 chains of SDFH flops, each between scan_in[n] and
-scan_out[n]. Chains 0 to 10 hold the top's clk flops (at most 909 each, run
-release-1.0), chain 11 its 208 hclk flops (run place-1), and chains
-8k+12 to 8k+19 the eight chains of tile k (761 flops each, run place-1).
+scan_out[n]. Chains 0 to 10 hold the top's clk flops (at most 908 each, run
+release-1.1), chain 11 its 208 hclk flops (run place-1), and chains
+8k+12 to 8k+19 the eight chains of tile k (761 or 762 flops each, run
+release-1.1).
 SDFH has only an inverting output, so a chain inverts at every flop. No
 chain mixes the two clocks or ends on a synchronizer's first stage.
 
@@ -122,14 +123,18 @@ In shift, scan_en is 1 and both clock pins run at 100 MHz from the tester,
 which has 4 ns on each side. scan_en opens every clock gate and holds every
 SRAM's chip and write enables off. In functional mode scan_en is 0 and every
 scan_out is low. The scan shift simulation passed on every chain of both
-levels (run release-1.0). No test patterns are delivered.
+levels (run release-1.1). No test patterns are delivered.
 
 Power
 -----
 
-At the workload a tile draws 70.73 mW, and the block 291.4 mW (run
-release-1.0): the four tiles with 282.9 mW, the kernel SRAMs with 3.1 mW and
-the top's own cells with 5.4 mW. That is 0.42 A a rail.
+At the workload a tile draws 59.10 mW, and the block 244.1 mW (run
+release-1.1): the four tiles with 236.4 mW, and the kernel SRAMs and the
+top's own cells with 7.7 mW. That is 0.35 A a rail. Release 1.0 drew 70.73 mW
+a tile and 291.4 mW in all. Of a tile's power, 35.4 mW is the specification's
+fixed allowance for its 26 SRAMs; the rest follows the workload, and the
+tile's own workload case has random bases, so on smooth disparity maps the
+skipped kernel reads save less than there.
 Only static drop was analysed.
 
 The analysis assumes flip-chip bumps on a 50 um pitch for each rail, with
@@ -145,14 +150,16 @@ pins, and 2.0% in the top, from the bumps.
 ========================= ================= ======================= =============
 Drop                      Budget            Measured                Run
 ========================= ================= ======================= =============
-inside a tile             1.0%              0.54% VDD, 0.46% VSS    release-1.0
-top, from the bumps       2.0%              0.51% VDD, 0.46% VSS    release-1.0
+inside a tile             1.0%              0.74% VDD, 0.60% VSS    release-1.1
+top, from the bumps       2.0%              0.45% VDD, 0.28% VSS    release-1.1
 top, at the tiles' pins   (in the 2.0%)     0.9 mV (0.13%) at most  grid-3
 ========================= ================= ======================= =============
 
-A tile's worst cell therefore sees about 0.7% from the tile's and the
+A tile's worst cell therefore sees about 0.9% from the tile's and the
 top's part together, and the top's worst cell, a clock buffer in the spine,
-0.51%.
+0.45%. The tile's own drop rose from 0.54% in release 1.0 although its power
+fell; its worst point moved to a buffer of the SRAM clock branch, and the
+cause was not traced further.
 
 The top's grid is drawn from the outline by ``flow/cva_top/pdn.tcl``, the
 same since run grid-2. Positions are strap centres, with k counting from 0.
@@ -206,8 +213,8 @@ port register and sets res_valid. The top must launch it from a register
 (the ready flop of the spine's result stage) and bring it to the tile's pin
 within the tile's 220 ps input budget, counted from the tile's mean clock
 arrival. The tile met its side of that budget at sign-off (run
-release-1.0), and the flat timing of the top with its four tiles
-(``make checks``, same run: setup +12.6 ps at SS, hold +2.6 ps at FF over all
+release-1.1), and the flat timing of the top with its four tiles
+(``make checks``, same run: setup +16.5 ps at SS, hold +6.3 ps at FF over all
 paths) times the whole path. Its own slack at the pin is not recorded.
 
 Hand-off set
@@ -248,5 +255,5 @@ lacks what its kind must hold (a GDS header, the level's MACRO, cell, DESIGN
 or module name), or when the approved list differs from what the script
 writes from the installed kit.
 
-Both levels pass the deck at sign-off (run release-1.0). Sign-off runs it on
+Both levels pass the deck at sign-off (run release-1.1). Sign-off runs it on
 a draw of windows, a fifth of each die, so the rest was not checked.

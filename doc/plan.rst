@@ -332,7 +332,10 @@ Each 256x64 macro counts 1.4 mW and each 128x64 macro 0.9 mW in the drop
 analysis, on top of the macro's own Liberty power, which is 1.345 pJ on each
 clock edge, 3.9 mW with the clock running at 1.45 GHz. Gating the clocks of
 idle macros therefore matters for power as well as for the analysis. A tile
-draws 70.8 mW in its sign-off workload run.
+draws 59.1 mW in its sign-off workload run (70.8 mW in release 1.0), of which
+35.4 mW is the fixed SRAM allowance. The macro clock edges a pixel are close
+to the least that the data flow needs: 54.4 for the row buffer against 54.2,
+and 17.9 for the kernel against 16.0.
 
 The 3% static drop per rail is shared between the levels, because their
 drops add: 1.0% inside a tile, fed at its M6 pins, and 2.0% at the top, fed at
@@ -372,12 +375,13 @@ clock buffer 8 um from the nearest tap, at the end of a rail beside a kernel
 macro, was 6.6 mV down, most of it along its rail. With taps every 4.32 um
 the worst cell of the spine is 2.1 mV down in all.
 
-With the workload's activity, sign-off counts 291.9 mW at the top: the four
-tiles at 70.8 mW each (283.1 mW), the two kernel macros at 3.1 mW together and
-5.7 mW of the top's own cells. That is 0.42 A on each rail, about 5.2 mA for a
-VDD bump and 6.6 mA for a VSS bump. Sign-off reads a worst drop of 0.31% on
-VDD and 0.26% on VSS against the top's 2.0%. The top's drop at the tiles' pins
-is at most 0.9 mV (0.13%), so a tile's worst cell sees about 0.67% in all.
+With the workload's activity, sign-off counts 244.1 mW at the top in release
+1.1: the four tiles at 59.1 mW each (236.4 mW), and the two kernel macros and
+the top's own cells with 7.7 mW. That is 0.35 A on each rail, about 4.4 mA
+for a VDD bump and 5.6 mA for a VSS bump. Sign-off reads a worst drop of
+0.45% on VDD and 0.28% on VSS against the top's 2.0%. The top's drop at the
+tiles' pins was at most 0.9 mV (0.13%) at 1.0's higher power, so a tile's
+worst cell sees about 0.87% in all.
 
 Sign-off setup
 --------------
