@@ -217,8 +217,8 @@ total, before clock skew                          595
 
 That leaves about 75 ps. The macro clock pins hang on their own branch of
 the tree, about 50 ps ahead of the register tree at the slow corner (about
-27 ps at the fast corner). The built trees come to about 43 ps at the slow
-corner and 16 ps at the fast one, because the branch already starts at the
+27 ps at the fast corner). The built trees come to about 42 ps at the slow
+corner and 13 ps at the fast one in release 1.1, because the branch already starts at the
 clock port's own net; hold repair makes up the rest at the macro inputs. That costs the gather path 50 ps of its margin
 but covers most of the macros' 50 ps input hold, which would otherwise need
 about five buffers on each of the 74 inputs of every macro. We budget one
