@@ -15,3 +15,9 @@ Release Commit       Run           Verdicts                                  Rec
                                    cva_top (31 passed), lock included; own
                                    checks pass
 ======= ============ ============= ========================================= ==================
+
+Release 1.0's commit was checked out again while 1.1 was built: synthesis of
+both levels gave netlists byte for byte equal to those of run release-1.0.
+Its layout and sign-off were not run again. Release 1.1's layouts came out
+byte for byte equal to those of run rc-1, built in the working tree from the
+same content.
