@@ -111,7 +111,7 @@ each placed level, and holds the routed levels to slack and router markers.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | everything CI runs, about 22 minutes on this machine |
+| `make ci` | everything CI runs, 35 minutes on this machine from a clean clone of 1.1 (about 22 at 1.0), over the 30 minutes it aims at |
 | `make synth-tile synth-top` | synthesis of each level |
 | `make route-tile views-tile route-top views-top` | layout to GDS and the views of each level |
 | `make checks` | our own scan shift, reset and flat timing checks |
