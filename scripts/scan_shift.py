@@ -12,6 +12,10 @@ import sim_cells
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 SHIFT_PERIOD_NS = 10
 
+# Spare flops carry no function and stay off the chains, so that a later
+# metal-only fix can take one as it stands.
+SPARE_PREFIX = "spare_"
+
 
 class ChainError(Exception):
     pass
@@ -22,6 +26,7 @@ class Tracer:
         self.modules = modules
         self.drivers = {}
         self.cache = {}
+        self.chained = {}
 
     def driver_map(self, name):
         if name not in self.drivers:
@@ -89,6 +94,7 @@ class Tracer:
                 flops += sub_flops
                 inversions += sub_inversions
             elif master.startswith("SDF") and pin == "QN":
+                self.chained.setdefault(name, set()).add(instance.name)
                 net = instance.pins["SI"][0]
                 flops += 1
                 inversions += 1
@@ -103,6 +109,25 @@ class Tracer:
             else:
                 raise ChainError(f"{name}: chain stops at {instance.name} ({master}.{pin})")
         raise ChainError(f"{name}: chain from {out_bit} does not end")
+
+
+def unchained(modules, top, chained):
+    """Scan flops of the top and the modules below it that no chain passes."""
+    missing = []
+    queue, seen = [top], set()
+    while queue:
+        name = queue.pop()
+        if name in seen or name not in modules:
+            continue
+        seen.add(name)
+        for instance in modules[name].instances:
+            if instance.master in modules:
+                queue.append(instance.master)
+            elif (instance.master.startswith("SDF")
+                  and not instance.name.lstrip("\\").startswith(SPARE_PREFIX)
+                  and instance.name not in chained.get(name, set())):
+                missing.append(f"{name}/{instance.name.lstrip(chr(92))}")
+    return sorted(missing)
 
 
 def pattern(length, seed):
@@ -133,6 +158,7 @@ def generate(args):
         except ChainError as error:
             chain["error"] = str(error)
         chains.append(chain)
+    off_chain = unchained(modules, args.top, tracer.chained)
     longest = max([chain.get("length", 0) for chain in chains] + [args.min_length])
     span = longest + 64
     cycles = longest + span + 16
@@ -185,10 +211,13 @@ endmodule
     with open(os.path.join(args.out, "scan_tb.sv"), "w") as handle:
         handle.write(testbench)
     with open(os.path.join(args.out, "chains.json"), "w") as handle:
-        json.dump({"cycles": cycles, "span": span, "chains": chains}, handle, indent=1)
+        json.dump({"cycles": cycles, "span": span, "chains": chains, "off_chain": off_chain},
+                  handle, indent=1)
     for chain in chains:
         if "error" in chain:
             print(f"chain {chain['index']}: trace failed, {chain['error']}")
+    if off_chain:
+        print(f"scan_shift: {len(off_chain)} scan flops are on no chain, such as {off_chain[0]}")
     print(f"scan_shift: {width} chains, longest {longest} flops, {cycles} shift cycles")
 
 
@@ -232,7 +261,12 @@ def check(args):
             polarity = "yes" if inverted else "no"
         print(f"{index:>5} {str(traced):>7} {str(found):>6} {polarity:>8}  {result}")
     print(f"scan_shift: {len(plan['chains']) - failures} of {len(plan['chains'])} chains pass")
-    sys.exit(1 if failures else 0)
+    off_chain = plan.get("off_chain")
+    if off_chain is None:
+        sys.exit("scan_shift: the plan has no count of flops off the chains")
+    if off_chain:
+        print(f"scan_shift: {len(off_chain)} scan flops are on no chain: {' '.join(off_chain[:10])}")
+    sys.exit(1 if failures or off_chain else 0)
 
 
 def main():

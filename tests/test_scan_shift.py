@@ -64,6 +64,33 @@ class Trace(unittest.TestCase):
         self.assertEqual(tracer.trace("top", "scan_out[0]"), ("scan_in[0]", 1, 1))
         self.assertEqual(tracer.trace("top", "scan_out[1]"), ("scan_in[1]", 1, 1))
 
+    def test_flop_off_chain_is_found(self):
+        text = TILE.replace(" assign scan_out[0] = c;",
+                            " SDFHx1_ASAP7_75t_R lost (.CLK(clk), .D(1'b0), .QN(), .SE(scan_en), .SI(1'b0));\n"
+                            " SDFHx1_ASAP7_75t_R spare_flop (.CLK(1'b0), .D(1'b0), .QN(), .SE(1'b0), .SI(1'b0));\n"
+                            " assign scan_out[0] = c;")
+        modules = read(TOP, text)
+        tracer = scan_shift.Tracer(modules)
+        tracer.trace("top", "scan_out[0]")
+        tracer.trace("top", "scan_out[1]")
+        found = scan_shift.unchained(modules, "top", tracer.chained)
+        self.assertIn("tile/lost", found)
+        self.assertNotIn("tile/spare_flop", found)
+
+    def test_every_flop_on_a_chain(self):
+        modules = read(TILE)
+        tracer = scan_shift.Tracer(modules)
+        tracer.trace("tile", "scan_out[0]")
+        tracer.trace("tile", "scan_out[1]")
+        self.assertEqual(scan_shift.unchained(modules, "tile", tracer.chained), [])
+
+    def test_tile_chain_left_open_at_top(self):
+        modules = read(TOP, TILE)
+        tracer = scan_shift.Tracer(modules)
+        tracer.trace("top", "scan_out[0]")
+        tracer.trace("top", "scan_out[1]")
+        self.assertEqual(scan_shift.unchained(modules, "top", tracer.chained), ["tile/f0$_DFF_P_", "tile/f1"])
+
     def test_cut_chain_stops(self):
         tracer = scan_shift.Tracer(read(TILE.replace(".SI(b)", ".SI(1'b0)")))
         with self.assertRaises(scan_shift.ChainError):
@@ -72,10 +99,10 @@ class Trace(unittest.TestCase):
 
 class Check(unittest.TestCase):
 
-    def run_check(self, streams, length=3, inverted=True):
+    def run_check(self, streams, length=3, inverted=True, off_chain=None):
         cycles, span = 80, 40
         with tempfile.TemporaryDirectory() as folder:
-            plan = {"cycles": cycles, "span": span,
+            plan = {"cycles": cycles, "span": span, "off_chain": list(off_chain or []),
                     "chains": [{"index": 0, "length": length, "inverted": inverted}]}
             (Path(folder) / "chains.json").write_text(json.dumps(plan))
             log = Path(folder) / "sim.log"
@@ -103,6 +130,11 @@ class Check(unittest.TestCase):
         code, output = self.run_check([stream])
         self.assertEqual(code, 1, output)
         self.assertIn("does not come out", output)
+
+    def test_flop_off_chain_fails(self):
+        code, output = self.run_check([self.stream(3, 1)], off_chain=["tile/lost"])
+        self.assertEqual(code, 1, output)
+        self.assertIn("on no chain", output)
 
     def test_missing_output_fails(self):
         code, output = self.run_check([])
