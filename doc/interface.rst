@@ -105,9 +105,21 @@ s' = d - b(r', c') + 4. X is zero when s' lies outside 0 to 7, and when
 (r', c') lies outside the frame (rows below 0 or from H on, columns below 0
 or from 1280 on). The sum is exact in the 24-bit signed accumulator.
 
-The requantizer gives each slot and channel y = 0 when acc <= 0, and
-otherwise y = min(127, acc >> shift), with the pass's shift (0 to 31). The
-result word keeps the input's base b(r, c).
+The requantizer gives each slot and channel y = 0 when acc <= 0. Otherwise
+it shifts acc right by the pass's shift (0 to 31) and rounds half up:
+
+.. code-block:: text
+
+   y = min(127, acc)                                        for shift 0
+   y = min(127, floor((acc + 2^(shift-1)) / 2^shift))       for shift 1 to 31
+
+The addition is exact and does not wrap at 24 bits. The largest sum a pass
+can reach is 27 x 4 x 128 x 128 = 1769472, under 2^21, so from shift 22 on
+every y is 0. In the tile the round bit is bit shift-1 of acc for shifts 1 to
+23 and 0 otherwise, and it is added to acc >> shift. A shifted value of 127
+with the round bit set saturates. The frozen release 1.1 truncates instead,
+with y = min(127, acc >> shift). The result word keeps the input's base
+b(r, c).
 
 On the last pass each result word also carries a disparity, from output
 channel 0 of its eight slots (y_0 to y_7):
