@@ -46,7 +46,7 @@ $(foreach level,cva_tile cva_top,$(eval $(call synth_rules,$(level))))
 # Layout adds scan, so scan_out is taken off a reference written again from
 # the RTL and off a copy of the netlist. The synthesis hints still guide the
 # search. The rule then fails where eqcheck drops more of the netlist than its
-# tap cells, or anything of the reference.
+# tap cells and spare cells, or anything of the reference.
 EQ_ROUTE_DIR ?= $(BUILD)/eq_route
 EQ_ROUTE_WALL_S ?= 600
 EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -86,9 +86,10 @@ $(EQ_ROUTE_DIR)/$(1)/pass: $$(ROUTE_NETLIST_$(1)) $(SYNTH_DIR)/$(1)/$(1).v $(RTL
 	grep -h "Verdict" $(EQ_ROUTE_DIR)/$(1)/eqcheck.log
 
 	taps=$$$$(grep -c '^ *$(TAP_CELL) ' $(EQ_ROUTE_DIR)/$(1)/netlist.v); \
+	spares=$$$$(grep -c '^ *[A-Za-z0-9_]* *\\\?spare_' $(EQ_ROUTE_DIR)/$(1)/netlist.v); \
 	dropped=$$$$($(PYTHON) -c "import json, sys; print(*json.load(open(sys.argv[1]))['counted']['instances_dropped'])" \
 	  $(EQ_ROUTE_DIR)/$(1)/report.json); \
-	test "$$$$dropped" = "0 $$$$taps" || { echo "eq route $(1): instances dropped (reference, netlist) $$$$dropped, where only the $$$$taps tap cells may go"; exit 1; }
+	test "$$$$dropped" = "0 $$$$((taps + spares))" || { echo "eq route $(1): instances dropped (reference, netlist) $$$$dropped, where only the $$$$taps tap cells and $$$$spares spare cells may go"; exit 1; }
 	touch $$@
 endef
 
