@@ -1,4 +1,4 @@
-# Hand-off set of both levels with its manifest: views, constraints of each
+# Hand-off set of release 1.1 (make handoff-1.1) with its manifest: views, constraints of each
 # mode and the cell list
 
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -17,9 +17,9 @@ handoff_files = $(1)/$(1).gds=$(BUILD)/$(1)/views/$(1).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/views/$(1).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 
-.PHONY: handoff
+.PHONY: handoff-1.1
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) scripts/handoff.py
+handoff-1.1: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) scripts/handoff.py
 	$(PYTHON) scripts/cell_list.py --check
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
 	  --note "the slow, typical and fast SPEF of a level are one extraction with the kit's only rules (rcx_patterns.rules)" \

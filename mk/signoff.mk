@@ -1,15 +1,20 @@
-# Sign-off of every level from a clean build: layout to GDS and the views,
-# the whole sign-off of the tile and then of the top, which reads the tile's
-# verdict and power from the tile's run, and our own checks. A level that
-# fails does not stop the next one; the target fails at the end. The cell
-# list, SLVT share and hold buffers are held on the final netlists.
+# Sign-off from a clean build. Release 1.2 (make signoff) rebuilds release
+# 1.1's layouts, applies the ECO at both levels and signs off the ECO's
+# configurations from the patched copy (mk/round.mk). Release 1.1's own
+# sign-off (make signoff-1.1) runs the whole sign-off of the tile and then of
+# the top, which reads the tile's verdict and power from the tile's run, and
+# our own checks. A level that fails does not stop the next one; the target
+# fails at the end. The cell list, SLVT share and hold buffers are held on
+# the final netlists.
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-1.1 signoff-tile signoff-top
 
-signoff: signoff-tile signoff-top
+signoff: signoff-round
+
+signoff-1.1: signoff-tile signoff-top
 	-$(MAKE) checks check-floorplan || echo "own checks" >> $(SIGNOFF_FAILED)
 	-$(MAKE) check-cells CHECK_NETLIST_cva_tile=$(BUILD)/cva_tile/views/cva_tile.v \
 	  CHECK_NETLIST_cva_top=$(BUILD)/cva_top/views/cva_top.v || echo "cell list of the final netlists" >> $(SIGNOFF_FAILED)
