@@ -13,9 +13,11 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # Modes, each with its own constraints
+# Functional mode times the chain ends at the core clock, as the top does
+# through the tile's views (constraints/cva_tile.func_chain_ends.sdc)
 [[mode]]
 name = "func"
-sdc = ["constraints/cva_tile.func.sdc"]
+sdc = ["constraints/cva_tile.func.sdc", "constraints/cva_tile.func_chain_ends.sdc"]
 
 [[mode]]
 name = "shift"
@@ -36,12 +38,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.22]
 output_ns = [0.0, 0.22]
 
-# Scan chain ends: the top's budget plus its wire from the south-edge pins
+# Scan chain ends in func: in release 1.1 the top spent up to 350 ps outside
+# the tile on a chain end at SS (its scan port budget, the pins on the south
+# edge and the route to the tile), so the tile keeps the rest of the period
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -82,6 +86,20 @@ fails = "bench"
 patch = "tests/faults/kernel_skip_wrong_neighbour.patch"
 fails = "bench"
 
+# The guard that keeps the kernel reads at a pixel's last tap, shown needed
+# at a row's last pixel by a bench of its own
+[[extra_bench]]
+top = "cva_tile_guard_tb"
+files = ["tests/bench/cva_tile_guard_tb.sv"]
+plusargs = ["+test=guard_top", "+test=guard_far +seed=3"]
+
+# The bench check runs only the design's bench, so this fault runs the extra
+# one itself
+[[fault]]
+patch = "tests/faults/kernel_skip_no_pixel_end_guard.patch"
+command = "tests/bench/run.sh cva_tile cva_tile_guard_tb tests/bench/cva_tile_guard_tb.sv +test=guard_top '+test=guard_far +seed=3'"
+says = "FAIL  +test=guard_top"
+
 # Planted faults in the rounding
 [[fault]]
 patch = "eco/round/faults/round_bit_from_s.patch"
@@ -98,6 +116,6 @@ fails = "bench"
 # Release 1.1's routed tile is the start. The cells that the new cones replace
 # are listed under except in the included file, which the ECO writes.
 [frozen]
-start = "build/cva_tile/start.odb"
+start = "build/cva_tile/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the ECO replaces only the fan-in cones of the requantizer's low and saturate registers and adds spare cells; every start cell keeps its place, resized ones included"
