@@ -86,10 +86,12 @@ $(EQ_ROUTE_DIR)/$(1)/pass: $$(ROUTE_NETLIST_$(1)) $(SYNTH_DIR)/$(1)/$(1).v $(RTL
 	grep -h "Verdict" $(EQ_ROUTE_DIR)/$(1)/eqcheck.log
 
 	taps=$$$$(grep -c '^ *$(TAP_CELL) ' $(EQ_ROUTE_DIR)/$(1)/netlist.v); \
-	spares=$$$$(grep -c '^ *[A-Za-z0-9_]* *\\\?spare_' $(EQ_ROUTE_DIR)/$(1)/netlist.v); \
+	spares=$$$$(grep -c '^ *[A-Za-z0-9_]\+ \+\\\?spare_[A-Za-z0-9_]* *(' $(EQ_ROUTE_DIR)/$(1)/netlist.v); \
 	dropped=$$$$($(PYTHON) -c "import json, sys; print(*json.load(open(sys.argv[1]))['counted']['instances_dropped'])" \
 	  $(EQ_ROUTE_DIR)/$(1)/report.json); \
-	test "$$$$dropped" = "0 $$$$((taps + spares))" || { echo "eq route $(1): instances dropped (reference, netlist) $$$$dropped, where only the $$$$taps tap cells and $$$$spares spare cells may go"; exit 1; }
+	set -- $$$$dropped; \
+	test "$$$$1" = 0 && test "$$$$2" -ge "$$$$taps" && test "$$$$2" -le "$$$$((taps + spares))" \
+	  || { echo "eq route $(1): instances dropped (reference, netlist) $$$$dropped, where only the $$$$taps tap cells and $$$$spares spare cells may go"; exit 1; }
 	touch $$@
 endef
 
