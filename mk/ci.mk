@@ -9,7 +9,13 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-early ci-route
 
-ci: check-tools ci-bench route views check-floorplan ci-route ci-early checks eq-route-tile eq-route-top ci-round
+ci: check-tools ci-bench route views check-floorplan ci-route ci-early ci-checks eq-route-tile eq-route-top ci-round
+
+# The netlist checks read the last stage that the flow wrote, so under make -j
+# they wait for the routed levels.
+.PHONY: ci-checks
+ci-checks: route views
+	$(MAKE) checks
 
 ci-bench:
 	$(SIGNOFF) run signoff/cva_tile.toml --only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF)/ci-bench-cva_tile

@@ -43,9 +43,11 @@ endef
 $(foreach level,cva_tile cva_top,$(eval $(call round_synth,$(level))))
 
 # Release 1.1's routed databases are the start at both levels
-$(ROUND_BUILD)/%/start.odb: $(BUILD)/%/9_eco.odb
-	mkdir -p $(@D)
-	cp $< $@
+# (the DEF is what the frozen check reads)
+$(ROUND_BUILD)/%/start.odb $(ROUND_BUILD)/%/start.def: $(BUILD)/%/9_eco.odb $(BUILD)/%/9_eco.def
+	mkdir -p $(ROUND_BUILD)/$*
+	cp $(BUILD)/$*/9_eco.odb $(ROUND_BUILD)/$*/start.odb
+	cp $(BUILD)/$*/9_eco.def $(ROUND_BUILD)/$*/start.def
 
 # Fan-in cones of the changed registers in the new synthesis
 $(ROUND_BUILD)/cva_tile/cone.txt: $(ROUND_BUILD)/synth/cva_tile/cva_tile.v eco/cone.py scripts/netlist.py
@@ -75,7 +77,7 @@ $(ROUND_BUILD)/%/12_eco.png: $(ROUND_BUILD)/%/12_eco.def flow/common/image.tcl
 	  openroad -no_init -exit flow/common/image.tcl > $(ROUND_BUILD)/$*/logs/image.log 2>&1 \
 	  || { tail -20 $(ROUND_BUILD)/$*/logs/image.log; exit 1; }
 
-round_level = $(addprefix $(ROUND_BUILD)/$(1)/,reports/12_eco.rpt reports/12_eco_hold.rpt \
+round_level = $(addprefix $(ROUND_BUILD)/$(1)/,start.def reports/12_eco.rpt reports/12_eco_hold.rpt \
   views/abstract.done views/slow.done views/$(1).gds 12_eco.png)
 round-tile: $(call round_level,cva_tile) $(ROUND_BUILD)/cva_tile/reports/12_eco_ir.rpt \
   $(ROUND_BUILD)/synth/cva_tile/cva_tile.v
@@ -90,7 +92,8 @@ round-base: $(BUILD)/cva_tile/9_eco.odb $(BUILD)/cva_top/9_eco.odb
 # The ECO's netlists proved equal to the patched RTL, in the copy, against
 # the synthesis that it keeps up to date in build/next
 .PHONY: round-eq
-round-eq: $(ROUND_BUILD)/cva_tile/views/abstract.done $(ROUND_BUILD)/cva_top/views/abstract.done $(ROUND_DIR)/patched
+round-eq: $(ROUND_BUILD)/cva_tile/views/abstract.done $(ROUND_BUILD)/cva_top/views/abstract.done \
+    $(ROUND_BUILD)/synth/cva_tile/cva_tile.v $(ROUND_BUILD)/synth/cva_top/cva_top.v
 	$(MAKE) -C $(ROUND_DIR) BUILD=build SYNTH_DIR=build/next/synth \
 	  ROUTE_NETLIST_cva_tile=$(abspath $(ROUND_BUILD))/cva_tile/views/cva_tile.v \
 	  ROUTE_NETLIST_cva_top=$(abspath $(ROUND_BUILD))/cva_top/views/cva_top.v eq-route-tile eq-route-top
