@@ -146,3 +146,20 @@ handoff: round-layout scripts/handoff.py
 	  --note "the SRAM macros have typical timing only and no layout, so the GDS leaves them as empty cells" \
 	  $(foreach level,$(HANDOFF_LEVELS),$(call round_handoff_files,$(level))) \
 	  cells/cell_list.py=scripts/cell_list.py cells/approved.txt=cells/approved.txt
+
+# In CI: the locked benches on the patched copy, the ECO of both
+# levels through routing, the router's markers and slack, and the ECO's
+# netlists proved equal to the patched RTL
+.PHONY: ci-round ci-round-bench ci-round-route ci-round-eq
+
+ci-round: ci-round-bench ci-round-route ci-round-eq
+
+ci-round-bench: $(ROUND_DIR)/patched
+	cd $(ROUND_DIR) && $(SIGNOFF) run signoff/cva_tile_round.toml --only design,bench --out build/signoff/ci-bench-cva_tile_round
+	cd $(ROUND_DIR) && $(SIGNOFF) run signoff/cva_top_round.toml --only design,bench --out build/signoff/ci-bench-cva_top_round
+
+ci-round-route: $(ROUND_BUILD)/cva_tile/reports/12_eco.rpt $(ROUND_BUILD)/cva_top/reports/12_eco.rpt
+	$(PYTHON) scripts/check_route.py $(ROUND_BUILD)/cva_tile/reports/12_eco.rpt --level cva_tile
+	$(PYTHON) scripts/check_route.py $(ROUND_BUILD)/cva_top/reports/12_eco.rpt --level cva_top
+
+ci-round-eq: round-eq
