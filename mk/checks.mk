@@ -81,3 +81,9 @@ flat-timing: check-netlists \
 	  $(call timing_session,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$$corner.$$mode.log); \
 	done; done
 	$(PYTHON) scripts/flat_timing.py $(foreach corner,slow fast,$(foreach mode,func shift,$(CHECKS_DIR)/flat/$(corner).$(mode).txt))
+
+# Invariants of the design that make four surviving mutants dead, proved by
+# induction (tests/mutants/README.rst)
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutants/prove_all.sh

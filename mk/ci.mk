@@ -9,7 +9,8 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-early ci-route
 
-ci: check-tools ci-bench route views check-floorplan ci-route ci-early ci-checks eq-route-tile eq-route-top ci-round
+ci: check-tools ci-bench route views check-floorplan ci-route ci-early ci-checks eq-route-tile eq-route-top ci-round \
+  mutant-proofs
 
 # The netlist checks read the last stage that the flow wrote, so under make -j
 # they wait for the routed levels.
