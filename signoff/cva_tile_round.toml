@@ -100,6 +100,24 @@ patch = "tests/faults/kernel_skip_no_pixel_end_guard.patch"
 command = "tests/bench/run.sh cva_tile cva_tile_guard_tb tests/bench/cva_tile_guard_tb.sv +test=guard_top '+test=guard_far +seed=3'"
 says = "FAIL  +test=guard_top"
 
+# Three control mutants that survive the bench change no output: each has an
+# invariant of the design proved by induction (tests/mutants, make
+# mutant-proofs), and each proof fails on a fault planted against it
+[[fault]]
+patch = "tests/mutants/faults/last_pixel_held.patch"
+command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/last_pixel_kept.sv"
+says = "not proved: the induction step of last_pixel_kept fails"
+
+[[fault]]
+patch = "tests/mutants/faults/prepare_skipped.patch"
+command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/next_column_no_reset.sv"
+says = "not proved: next_column_no_reset fails"
+
+[[fault]]
+patch = "tests/mutants/faults/fetch_word_unbounded.patch"
+command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/base_idle_arriving.sv"
+says = "not proved: the induction step of base_idle_arriving fails"
+
 # Planted faults in the rounding
 [[fault]]
 patch = "eco/round/faults/round_bit_from_s.patch"

@@ -133,9 +133,17 @@ fails = "bench"
 patch = "eco/round/faults/round_bit_from_s.patch"
 fails = "bench"
 
+# The kernel store's surviving mutant changes no output: an invariant of the
+# design, proved by induction under one stated assumption (tests/mutants),
+# and the proof fails on a fault planted against it
+[[fault]]
+patch = "tests/mutants/faults/arm_ignores_broadcast.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/read_layer_follows.sv 8 pass_end_taken tiles_busy start cmd_word"
+says = "not proved: read_layer_follows fails"
+
 # Release 1.1's routed top is the start. Only spare cells are added.
 [frozen]
-start = "build/cva_top/start.odb"
+start = "build/cva_top/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "netlist"]
 except = ["spare_*"]
 reason = "the top's RTL is unchanged and its layout gains only spare cells, which are tied off and connected to nothing of the function"
