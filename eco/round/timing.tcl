@@ -15,26 +15,29 @@ foreach corner $corners {
 }
 
 # Repair
-# A resized cell keeps its place, so sizes stay within the footprint, and
-# only the buffers that the repair adds are placed.
+# The start cells are locked through the repair and the legalization, so
+# that none moves. Sizes stay within the footprint, and only the buffers that
+# the repair adds and the ECO's own cells are placed.
 set block [ord::get_db_block]
-set kept [dict create]
-foreach inst [$block getInsts] {
-  dict set kept [$inst getName] 1
-}
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
-buffer_open_inputs
-repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint {*}$hold_repair_options
-
+set handle [open $results/start_cells.txt]
 set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $kept [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+foreach name [split [read $handle] "\n"] {
+  set inst [$block findInst $name]
+  if {$name ne "" && $inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+close $handle
+puts "locked: [llength $locked] start cells"
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_cell_moves -skip_placing_again
+buffer_open_inputs
+repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint -skip_cell_moves -skip_placing_again \
+  {*}$hold_repair_options
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -13,6 +13,15 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
 }
 
+# Start cells, fillers aside, for the timing ECO to hold in place
+set handle [open $results/start_cells.txt w]
+foreach name [dict keys $start_cells] {
+  if {![string match FILLER* [[[$block findInst $name] getMaster] getName]]} {
+    puts $handle $name
+  }
+}
+close $handle
+
 remove_fillers
 global_route -start_incremental
 
