@@ -5,8 +5,10 @@ Before any design work the plan was read against the requirements in three
 independent readings, each given only the requirements and the plan. The
 first worked through normal operation, the second through limits, errors and
 mode changes, and the third recomputed the budgets. A second reading of the
-plan added the cases C1 and C2, and a reading of release 1.0 before the power
-work of release 1.1 added G1 to G4. Each row gives the failing case as it was shown, the fix that
+plan added the cases C1 and C2, a reading of release 1.0 before the power
+work of release 1.1 added G1 to G4, the review of the plan for release 1.2
+(rounding as an ECO, spare cells) added E1 to E5, and a reading of release
+1.1 added H1 to H5. Each row gives the failing case as it was shown, the fix that
 went into the plan, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -194,3 +196,100 @@ went into the plan, and the test or run that covers it, with its result.
        verdicts of each.
      - runs/releases.rst
      - done
+   * - E1
+     - Spare flops are scan flops with SI, SE and D tied, off the chains; a
+       scan check that counts every scan flop fails ("60 scan flops are on no
+       chain").
+     - medium
+     - Spares carry the prefix ``spare_`` and stay off the chains because
+       they carry no function; the scan check skips the prefix with that
+       reason, and still fails on any other scan flop off a chain.
+     - The scan check of the ECO's netlists in the release run, and the same
+       check on the ECO tile's netlist with one spare flop renamed.
+     - passes with 29 and 26 spare flops in place (8 and 44 chains); with
+       the renamed flop it fails: "1 scan flops are on no chain"
+   * - E2
+     - The top's design file lists the tile's RTL, so a top ECO
+       configuration that reuses it runs the truncating tile against old or
+       new cases.
+     - medium
+     - Both ECO configurations run from the patched copy's root, whose
+       design files list the patched RTL.
+     - The top's bench on the patched copy, and the planted fault
+       round_bit_from_s.patch at the top.
+     - the top's bench passes on the rounding cases; the fault fails 8 of
+       its 9 runs
+   * - E3
+     - Without a report key the top's levels check reads
+       build/signoff/cva_tile/report.json, release 1.1's verdict.
+     - medium
+     - signoff/cva_top_round.toml names the cva_tile_round report and the
+       ECO tile's views under its cva_tile macro.
+     - The levels item of the top's ECO sign-off in the release record.
+     - see runs/release-1.2.rst
+   * - E4
+     - A patch that edits a locked bench runs the edited bench in the copy,
+       while the lock at the root compares the unchanged one.
+     - medium
+     - The patch touches no locked file; new directed cases come from the
+       patched case generator, which the locked benches read at their fixed
+       paths; the release run checks the lock at the project's root.
+     - The release record lists the patch's files and the lock verdict.
+     - see runs/release-1.2.rst
+   * - E5
+     - At shift 25 and acc = 1, "bit acc[s-1]" names acc[24], which does not
+       exist: simulation gives X and equivalence takes either value.
+     - low
+     - The round bit is bit 0 of acc[22:0] >> (s-1) for s from 1, and 0 at
+       s = 0.
+     - Directed passes at shifts 0, 1, 22, 23, 24 and 31 in the tile cases,
+       and the model's unit tests at those shifts.
+     - the tile bench passes on them
+   * - H1
+     - Release 1.1's commit carried the top's sign-off record typed from a
+       run that had not finished.
+     - minor
+     - From 1.2 on the record of a release commit is written by --record of
+       a finished run of the same content.
+     - runs/release-1.2.rst names the run that wrote the record.
+     - see runs/release-1.2.rst
+   * - H2
+     - No bench showed that the guard keeping the kernel reads at a pixel's
+       last tap is needed; a planted fault without it passed.
+     - minor
+     - At a row's last pixel the next descriptor is that of the column past
+       the strip, or of the row above the frame; without the guard tap 0 of
+       the next row's first pixel runs with tap 26's weights. A bench of its
+       own shows it.
+     - tests/bench/cva_tile_guard_tb.sv with two smooth-base cases, and the
+       fault tests/faults/kernel_skip_no_pixel_end_guard.patch in the tile's
+       ECO configuration.
+     - passes on the design; the fault fails at row 1 and row 2, column 320
+   * - H3
+     - Five mutants survive (three in the tile's control, two at the top)
+       with neither a test nor a proof.
+     - minor
+     - Each gets a test in a bench file of its own or a proof against the
+       design.
+     - tests/mutants (the five as patches).
+     - open: see the README
+   * - H4
+     - The tile's functional mode holds scan_en low, so its chain ends are
+       untimed there, while the top times them through the tile's views;
+       one layout missed the top's budget by 122 ps.
+     - minor
+     - One rule for both levels: the functional mode times every chain end
+       at the core clock. The tile's ECO configuration frees scan_en after
+       its func constraints, bounds paths from scan_en by the shift mode's
+       room, and holds the chain ends to 350 ps outside the tile, what the
+       top used on them in release 1.1.
+     - The port budgets of the tile's ECO sign-off in func.
+     - see runs/release-1.2.rst
+   * - H5
+     - The tile's drop rose from 0.54% to 0.74% while its power fell.
+     - minor
+     - Traced to one SRAM clock leaf at the end of a rail segment fed by a
+       single via stack (runs/tile-drop.rst); the grid is unchanged and the
+       ECO's cells do not touch it, so no fix.
+     - The drop check of the tile's ECO sign-off.
+     - see runs/release-1.2.rst

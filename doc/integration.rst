@@ -257,3 +257,88 @@ writes from the installed kit.
 
 Both levels pass the deck at sign-off (run release-1.1). Sign-off runs it on
 a draw of windows, a fifth of each die, so the rest was not checked.
+
+Spare cells
+-----------
+
+Release 1.2 places spare cells at both levels for later metal-only fixes.
+Each group holds INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1,
+OAI21x1, AO22x1 and XOR2x1 (all RVT), one SDFHx1 scan flop, and a TIELOx1
+that holds every input of the group low. The outputs are open, and the flop's
+clock is tied low too. Instance names are ``spare_g<group>_<cell><index>``
+and the tie net is ``spare_g<group>_low``. A fix reconnects the pins it needs
+and leaves the rest tied. The spare flops are on no scan chain, and the scan
+check passes over every ``spare_`` name. A fix that gives a spare flop a
+function must therefore stitch it into a chain and rename it, or the check
+will not see it. Group centres are in the level's own
+coordinates. The tables are written by eco/spare_table.py from the ECO's
+final DEF of each level (run eco-3).
+
+cva_tile: 29 groups, 348 cells (29 AND2x2_ASAP7_75t_R, 29 AO22x1_ASAP7_75t_R, 29 AOI21x1_ASAP7_75t_R, 29 BUFx2_ASAP7_75t_R, 29 INVx2_ASAP7_75t_R, 29 NAND2x1_ASAP7_75t_R, 29 NOR2x1_ASAP7_75t_R, 29 OAI21x1_ASAP7_75t_R, 29 OR2x2_ASAP7_75t_R, 29 SDFHx1_ASAP7_75t_R, 29 TIELOx1_ASAP7_75t_R, 29 XOR2x1_ASAP7_75t_R).
+
+===== ================== =====
+Group Centre (um)        Cells
+===== ================== =====
+0     11.3, 53.9         12
+1     32.7, 53.1         12
+2     53.2, 51.2         12
+3     75.3, 52.9         12
+4     94.6, 55.3         12
+5     117.8, 54.1        12
+6     138.5, 52.4        12
+7     157.0, 52.7        12
+8     180.8, 53.5        12
+9     200.6, 53.1        12
+10    221.7, 52.3        12
+11    11.9, 75.8         12
+12    32.3, 73.9         12
+13    53.7, 73.8         12
+14    95.0, 73.4         12
+15    117.0, 75.2        12
+16    137.3, 75.7        12
+17    159.3, 74.8        12
+18    179.4, 75.9        12
+19    200.9, 75.4        12
+20    221.8, 75.7        12
+21    8.9, 134.6         12
+22    32.3, 137.6        12
+23    52.3, 138.6        12
+24    71.6, 137.8        12
+25    155.4, 138.9       12
+26    180.0, 138.1       12
+27    199.3, 136.7       12
+28    220.8, 135.6       12
+===== ================== =====
+
+cva_top, along the spine: 26 groups, 312 cells (26 AND2x2_ASAP7_75t_R, 26 AO22x1_ASAP7_75t_R, 26 AOI21x1_ASAP7_75t_R, 26 BUFx2_ASAP7_75t_R, 26 INVx2_ASAP7_75t_R, 26 NAND2x1_ASAP7_75t_R, 26 NOR2x1_ASAP7_75t_R, 26 OAI21x1_ASAP7_75t_R, 26 OR2x2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 26 TIELOx1_ASAP7_75t_R, 26 XOR2x1_ASAP7_75t_R).
+
+===== ================== =====
+Group Centre (um)        Cells
+===== ================== =====
+0     16.2, 171.9        12
+1     49.0, 171.9        12
+2     81.8, 171.9        12
+3     114.6, 171.9       12
+4     147.4, 171.9       12
+5     180.1, 171.9       12
+6     278.1, 171.8       12
+7     311.2, 172.0       12
+8     343.9, 172.0       12
+9     376.7, 171.9       12
+10    409.4, 171.7       12
+11    442.3, 171.9       12
+12    475.0, 171.9       12
+13    16.3, 204.7        12
+14    49.0, 204.7        12
+15    81.9, 204.7        12
+16    114.6, 204.7       12
+17    147.4, 204.7       12
+18    180.0, 204.8       12
+19    278.6, 204.5       12
+20    311.2, 204.7       12
+21    344.0, 204.7       12
+22    376.8, 204.7       12
+23    409.5, 204.7       12
+24    442.3, 204.7       12
+25    475.1, 204.7       12
+===== ================== =====

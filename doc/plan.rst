@@ -392,3 +392,77 @@ designs in designs/cva_tile.json and designs/cva_top.json. The tile signs off
 first, and the top reads its LEF, GDS and Liberty for each corner. The SRAMs
 are fakeram_256x64 and fakeram7_128x64 from the kit's platform, behind our
 own wrappers. The kit ships no model for fakeram7_128x64, so we wrote one.
+
+Release 1.2: rounding as an ECO
+-------------------------------
+
+Release 1.2 rounds half up in the requantizer instead of truncating (the
+formula is in doc/interface.rst). Release 1.1's layouts are signed off, so
+the change reaches them as an ECO. Release 1.1's RTL, constraints and flow
+stay as they are, and ``make`` still rebuilds its routed databases byte for
+byte: the release run checks them against eco/round/release-1.1.sha256,
+written from run release-1.1.
+
+The change itself is eco/round/round.patch: the requantizer, the reference
+model, the case generator and the cases it writes. It touches no locked
+file. ``make`` copies the project to build/round, applies the patch there and
+synthesizes the copy. The requantizer adds no register. The round bit, a
+7-bit increment and the saturating case of a shifted 127 with the round bit
+set go into the cones of the existing ``low`` and ``saturate`` registers.
+
+The tile's ECO works on 1.1's routed tile in three scripts:
+
+1. eco/round/tile.tcl takes the fan-in cones of the 112 ``low`` and 16
+   ``saturate`` registers from the new synthesis (listed by eco/cone.py,
+   2,075 cells back to 396 register outputs) and copies them into the
+   database under new names. Registers keep their names through layout, and
+   each register output drives the same net there, so a cone's inputs are
+   found by the register's name. Each changed register's D pin moves to its
+   new cone, and every cell whose outputs then drive nothing is removed, the
+   old cones with their hold and repair buffers.
+2. The same script places the new cells among the start cells, which are
+   locked: first at the mean of the pins they connect to, then spread by the
+   global placer at a density of 0.7 and legalized. Placed at their means
+   alone, the cones heaped up around the requantizer and did not route (run
+   eco-1). The nets whose pins changed are routed again.
+3. eco/round/timing.tcl is the flow's timing ECO with the start cells locked
+   through the repair: sizes stay within their footprint, no cell is moved,
+   and only buffers and the ECO's own cells are placed. It runs twice,
+   the second time on the first one's extracted wires.
+
+The tile's ports, pins, outline, macros, grid, clock tree and chains are
+1.1's. The top's RTL is unchanged, and its layout gains only spare cells
+(eco/round/top.tcl). It reads the ECO tile's LEF, Liberty and GDS. The tile's
+abstract came out byte for byte equal to 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+Because 1.2 changes every layer anyway, it also places spare cells for later
+metal-only fixes. A group holds ten approved gates (INVx2, BUFx2, NAND2x1,
+NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AO22x1, XOR2x1), one scan flop
+(SDFHx1) and the tie cell that holds all their inputs low. Outputs are open.
+The groups sit on a regular grid over the tile's standard-cell area (29
+groups, 348 cells, 1% of the tile's cells) and over the spine (26 groups, 312
+cells), clear of macros and blocks by 3 um. Instance names start with
+``spare_``. Spare flops carry no function, so they stay off the scan chains,
+and the scan check skips the prefix for that reason. It still fails on a
+functional flop off a chain. doc/integration.rst lists the groups.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each level has its own configuration, signoff/cva_tile_round.toml and
+signoff/cva_top_round.toml, with the same locked limits as 1.1 and a
+[frozen] table whose start is the rebuilt 1.1 database. Both run from the
+copy's root, where the design files list the patched RTL at both levels and
+the benches read the patched cases. The top's ``cva_tile`` macro names the
+report of the cva_tile_round run, so that its ``levels`` check reads the ECO
+tile's verdict. There is no lock beside the copy, so the release run checks
+the lock at the project's root.
+
+The tile keeps ports, pins, pin order, outline, clock tree and placement:
+no start cell moves. The cells that the ECO removes are listed under except
+in eco/round/cva_tile_removed.toml, which eco/write_except.py writes from
+the ECO's own list. The top also keeps its logic and netlist apart from the
+spares.

@@ -75,4 +75,11 @@ release-1.1   cva_top  ECO            +20.7   0     +6.3  0        0       5,616
 release-1.1   cva_tile sign-off       +38.0   0     +5.7  n/a      0       5,445    release-1.1.rst
 release-1.1   cva_top  sign-off       +20.9   0     +6.3  n/a      0       5,616    release-1.1.rst
 release-1.1   cva_top  flat timing    +16.5   0     +6.3  n/a      n/a     n/a      release-1.1.rst
+eco-1         cva_tile cone, detail rt n/a     n/a   n/a   19,566   >20,000 n/a      eco-round.rst
+eco-2         cva_tile ECO            +19.1   0     +7.1  0        0       5,604    eco-round.rst
+eco-3         cva_tile ECO            +15.1   0     +7.2  0        0       5,603    eco-round.rst
+eco-3         cva_top  ECO            +18.9   0     +6.3  0        0       5,652    eco-round.rst
+eco-3         cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      eco-round.rst
+rc-2          cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.2.rst
+rc-3          cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.2.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
