@@ -11,6 +11,19 @@ cva_tile,setup_slack_ns,0.038023
 cva_tile,synth_cells,30101
 cva_tile,timed_endpoints,30040
 cva_tile,wire_length_um,426257
+cva_tile_round,cell_area_um2,5610.03
+cva_tile_round,core_area_um2,36153.7
+cva_tile_round,die_area_um2,36279.7
+cva_tile_round,excepted_endpoints,6963
+cva_tile_round,exceptions,3
+cva_tile_round,hold_slack_ns,0.006838
+cva_tile_round,max_delays_ns,5.5
+cva_tile_round,period_ns,0.68966
+cva_tile_round,power_mw,59.7997
+cva_tile_round,setup_slack_ns,0.015202
+cva_tile_round,synth_cells,30748
+cva_tile_round,timed_endpoints,36951
+cva_tile_round,wire_length_um,442669
 cva_top,bench_cycles_per_pixel,13.522
 cva_top,cell_area_um2,5615.85
 cva_top,core_area_um2,179153
@@ -25,3 +38,17 @@ cva_top,setup_slack_ns,0.020865
 cva_top,synth_cells,25244
 cva_top,timed_endpoints,44974
 cva_top,wire_length_um,457574
+cva_top_round,bench_cycles_per_pixel,13.522
+cva_top_round,cell_area_um2,5653
+cva_top_round,core_area_um2,179153
+cva_top_round,die_area_um2,179420
+cva_top_round,excepted_endpoints,480
+cva_top_round,exceptions,14
+cva_top_round,hold_slack_ns,0.00629
+cva_top_round,max_delays_ns,0.68966
+cva_top_round,period_ns,0.68966
+cva_top_round,power_mw,246.943
+cva_top_round,setup_slack_ns,0.019033
+cva_top_round,synth_cells,25244
+cva_top_round,timed_endpoints,44974
+cva_top_round,wire_length_um,457709
