@@ -12,3 +12,4 @@ doc/images/%.png: $(BUILD)/%/9_eco.def flow/common/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/image.tcl > $(BUILD)/$*/doc_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/doc_image.log; exit 1; }
+

@@ -163,3 +163,14 @@ ci-round-route: $(ROUND_BUILD)/cva_tile/reports/12_eco.rpt $(ROUND_BUILD)/cva_to
 	$(PYTHON) scripts/check_route.py $(ROUND_BUILD)/cva_top/reports/12_eco.rpt --level cva_top
 
 ci-round-eq: round-eq
+
+# Small pictures of the ECO's final layouts for the README
+.PHONY: doc-images-round
+doc-images-round: doc/images/cva_top_round.png doc/images/cva_tile_round.png
+
+doc/images/%_round.png: $(ROUND_BUILD)/%/12_eco.def flow/common/image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(ROUND_LEFS_$*)" \
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/image.tcl > $(ROUND_BUILD)/$*/doc_image.log 2>&1 \
+	  || { tail -20 $(ROUND_BUILD)/$*/doc_image.log; exit 1; }

@@ -84,3 +84,28 @@ The top's ECO added the spares along the spine and routed their tie nets
 with no marker. Neither round of the timing ECO changed a cell there: the
 top read setup +19.0 ps at SS and hold +6.3 ps at FF with the ECO tile's
 views.
+
+Worst paths at sign-off
+-----------------------
+
+From runs release-1.1 and rc-3 (tile) and rc-top (top), each with its own
+extraction:
+
+============== ====================================== =========================================
+Check          Release 1.1                            Release 1.2
+============== ====================================== =========================================
+tile setup, SS +38.0 ps, lane product to accumulator  +15.2 ps, u_seq.shift[0] to
+                                                      u_requant.saturate[11], the new increment
+tile hold, FF  +5.7 ps, writer to a row-buffer SRAM's +6.8 ps, the same path
+               write data
+tile scan_out  not timed in func                      +46.3 ps to scan_out[6] with 350 ps outside
+top setup, SS  +20.9 ps, u_tile2/pix_ready to the     +19.0 ps, the same path
+               east fork's clock gate
+top hold, FF   +6.3 ps, east stage to strip port 0    +6.3 ps, the same path
+============== ====================================== =========================================
+
+The requantizer's new cones are now the tile's worst setup paths: the round
+bit is a 24-to-1 selection by the shift, and the increment and the extra
+saturating case follow it in the same cycle. The plan expected no new
+register, and none was needed: the timing ECO closed them at +15.1 ps in
+the flow, the tile's setup margin.
