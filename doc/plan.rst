@@ -182,6 +182,21 @@ scan ports. Clock gates are ICG cells whose SE pin takes scan_en, and scan_en al
 forces every SRAM's chip enable and write enable off. The scan ports are
 declared in the RTL, with outputs tied low, and the flow stitches the chains.
 
+Both levels time every chain end in the functional mode at the core clock,
+on the same two arcs: scan_in to the SI pin of the chain's first flop, and
+the chain's last flop through its output gate to scan_out. The top sees these
+arcs through the tile's timing views, which are written with scan_en free,
+so the tile must hold them on its own too. From release 1.2 the tile's
+functional mode therefore frees scan_en
+(constraints/cva_tile.func_chain_ends.sdc, read after the functional
+constraints) and gives the chain ends 350 ps outside the tile, what the top
+used on them in release 1.1: its own scan budget, the pins on its south
+edge, the channel and the spine. Paths from scan_en are bounded by the shift
+mode's room (5.5 ns), because scan_en never switches while the core clock
+runs, and their hold stays timed. Release 1.1's constraint files are
+unchanged, so its tile saw these arcs only at the top. One earlier layout
+(run power-1) missed the top's budget there by 122 ps.
+
 Cell list
 ---------
 
