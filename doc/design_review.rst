@@ -226,7 +226,8 @@ went into the plan, and the test or run that covers it, with its result.
      - signoff/cva_top_round.toml names the cva_tile_round report and the
        ECO tile's views under its cva_tile macro.
      - The levels item of the top's ECO sign-off in the release record.
-     - see runs/release-1.2.rst
+     - passes: "build/signoff/cva_tile_round/report.json says PASS" (run
+       release-1.2)
    * - E4
      - A patch that edits a locked bench runs the edited bench in the copy,
        while the lock at the root compares the unchanged one.
@@ -235,7 +236,8 @@ went into the plan, and the test or run that covers it, with its result.
        patched case generator, which the locked benches read at their fixed
        paths; the release run checks the lock at the project's root.
      - The release record lists the patch's files and the lock verdict.
-     - see runs/release-1.2.rst
+     - the patch touches no locked file; LOCK PASS at the root (run
+       release-1.2)
    * - E5
      - At shift 25 and acc = 1, "bit acc[s-1]" names acc[24], which does not
        exist: simulation gives X and equivalence takes either value.
@@ -251,8 +253,9 @@ went into the plan, and the test or run that covers it, with its result.
      - minor
      - From 1.2 on the record of a release commit is written by --record of
        a finished run of the same content.
-     - runs/release-1.2.rst names the run that wrote the record.
-     - see runs/release-1.2.rst
+     - runs/release-1.2.rst names the runs that wrote the record.
+     - rc-3, rc-top and rc-top-power2 wrote it before the release commit;
+       the release's record check passed at both levels
    * - H2
      - No bench showed that the guard keeping the kernel reads at a pixel's
        last tap is needed; a planted fault without it passed.
@@ -271,8 +274,11 @@ went into the plan, and the test or run that covers it, with its result.
      - minor
      - Each gets a test in a bench file of its own or a proof against the
        design.
-     - tests/mutants (the five as patches).
-     - open: see the README
+     - tests/mutants: for 93, 95, 102 and 100 an invariant of the design,
+       proved by k-induction (``make mutant-proofs``, in CI), and a fault
+       that each proof must catch in the ECO configurations.
+     - four proved (100 under one stated assumption); 28 open, with neither
+       test nor proof
    * - H4
      - The tile's functional mode holds scan_en low, so its chain ends are
        untimed there, while the top times them through the tile's views;
@@ -284,7 +290,8 @@ went into the plan, and the test or run that covers it, with its result.
        room, and holds the chain ends to 350 ps outside the tile, what the
        top used on them in release 1.1.
      - The port budgets of the tile's ECO sign-off in func.
-     - see runs/release-1.2.rst
+     - passes: scan_out[6] +46.3 ps and the scan_in ends met with 350 ps
+       outside the tile (run release-1.2)
    * - H5
      - The tile's drop rose from 0.54% to 0.74% while its power fell.
      - minor
@@ -292,4 +299,4 @@ went into the plan, and the test or run that covers it, with its result.
        single via stack (runs/tile-drop.rst); the grid is unchanged and the
        ECO's cells do not touch it, so no fix.
      - The drop check of the tile's ECO sign-off.
-     - see runs/release-1.2.rst
+     - 0.75% at the same clock leaf (run release-1.2)

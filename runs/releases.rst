@@ -14,6 +14,9 @@ Release Commit       Run           Verdicts                                  Rec
 1.1     404e9d8ca533 release-1.1   SIGNOFF PASS cva_tile (30 passed) and     release-1.1.rst
                                    cva_top (31 passed), lock included; own
                                    checks pass
+1.2     612f1bf63bd1 release-1.2   SIGNOFF PASS cva_tile_round (30 passed)  release-1.2.rst
+                                   and cva_top_round (31 passed); lock
+                                   passes at the root; own checks pass
 ======= ============ ============= ========================================= ==================
 
 Release 1.0's commit was checked out again while 1.1 was built: synthesis of
@@ -21,3 +24,11 @@ both levels gave netlists byte for byte equal to those of run release-1.0.
 Its layout and sign-off were not run again. Release 1.1's layouts came out
 byte for byte equal to those of run rc-1, built in the working tree from the
 same content.
+
+Release 1.2 is an ECO on release 1.1: its run rebuilt release 1.1's routed
+databases from the same flow and checked them against the sums of run
+release-1.1 (eco/round/release-1.1.sha256) before applying the ECO. Its
+sign-off covers the ECO's configurations, signoff/cva_tile_round.toml and
+signoff/cva_top_round.toml; release 1.1's own configurations were not run
+again.
+

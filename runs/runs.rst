@@ -82,4 +82,10 @@ eco-3         cva_top  ECO            +18.9   0     +6.3  0        0       5,652
 eco-3         cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      eco-round.rst
 rc-2          cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.2.rst
 rc-3          cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.2.rst
+rc-top        cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.2.rst
+release-1.2   cva_tile ECO            +15.1   0     +7.2  0        0       5,603    release-1.2.rst
+release-1.2   cva_top  ECO            +18.9   0     +6.3  0        0       5,652    release-1.2.rst
+release-1.2   cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.2.rst
+release-1.2   cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.2.rst
+release-1.2   cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      release-1.2.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
