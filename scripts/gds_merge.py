@@ -64,7 +64,10 @@ def main():
     if errors:
         sys.exit(f"gds_merge: {errors} faults, no GDS written")
 
-    result.write(args.out)
+    # No time stamps, so that a rebuild gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     print(f"gds_merge: {args.out}, {result.cells()} cells")
 
 
