@@ -21,7 +21,8 @@ sdc = ["constraints/cva_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cva_top.shift.sdc"]
 
-# Scan chain ends: held still in func, the tester's 40% of the period in shift
+# Scan chain ends: timed in func at the core clock with 0.1 ns at the port,
+# and with the tester's 40% of the period in shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
