@@ -15,7 +15,8 @@ all: synth-tile synth-top check-cells
 -include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
--include $(wildcard mk/*.mk)
+# Release 1.3's rules build on release 1.2's, so they come last
+-include $(filter-out mk/revision.mk,$(wildcard mk/*.mk)) $(wildcard mk/revision.mk)
 
 # Cell list
 cells:

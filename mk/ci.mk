@@ -1,7 +1,8 @@
 # Continuous integration: the bench at each level, the flow at full size
 # through routing, the floorplan and netlist checks, the early sign-off of
 # each placed level, the routed levels held to slack and router markers, and
-# the last netlist of each level proved equal to the RTL.
+# the last netlist of each level proved equal to the RTL. The ECO releases add
+# their copies' benches, their stages through routing and their proofs.
 
 SIGNOFF ?= signoff
 CI_SIGNOFF := $(BUILD)/signoff
@@ -10,7 +11,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci-bench ci-early ci-route
 
 ci: check-tools ci-bench route views check-floorplan ci-route ci-early ci-checks eq-route-tile eq-route-top ci-round \
-  mutant-proofs
+  ci-revision mutant-proofs
 
 # The netlist checks read the last stage that the flow wrote, so under make -j
 # they wait for the routed levels.

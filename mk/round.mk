@@ -12,7 +12,7 @@ ROUND_REGISTERS := '^u_requant\.(low|saturate)\['
 include tools/round.mk
 
 .PHONY: round round-copy round-layout round-tile round-top round-checks round-base signoff-round \
-  signoff-round-tile signoff-round-top handoff
+  signoff-round-tile signoff-round-top handoff-1.2
 
 # Copy of the project with the patch applied. The copy's build folder stays.
 ROUND_SOURCES := $(ROUND_PATCH) Makefile $(wildcard mk/*.mk tools/*) \
@@ -128,7 +128,7 @@ signoff-round: signoff-round-top
 	-$(SIGNOFF) lock || echo "lock" >> $(ROUND_FAILED)
 	@if [ -s $(ROUND_FAILED) ]; then echo "failed:"; cat $(ROUND_FAILED); exit 1; fi
 
-# Hand-off set of release 1.2 (make handoff): the ECO's views of both levels
+# Hand-off set of release 1.2 (make handoff-1.2): the ECO's views of both levels
 ROUND_HANDOFF_DIR ?= $(BUILD)/handoff
 round_handoff_files = $(1)/$(1).gds=$(ROUND_BUILD)/$(1)/views/$(1).gds \
   $(1)/$(1).lef=$(ROUND_BUILD)/$(1)/views/$(1).lef \
@@ -137,7 +137,7 @@ round_handoff_files = $(1)/$(1).gds=$(ROUND_BUILD)/$(1)/views/$(1).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(ROUND_BUILD)/$(1)/views/$(1).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 
-handoff: round-layout scripts/handoff.py
+handoff-1.2: round-layout scripts/handoff.py
 	$(PYTHON) scripts/cell_list.py --check
 	$(PYTHON) scripts/handoff.py --out $(ROUND_HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
 	  --note "release 1.2: release 1.1's layouts with the rounding requantizer's ECO and spare cells" \

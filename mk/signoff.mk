@@ -1,6 +1,7 @@
-# Sign-off from a clean build. Release 1.2 (make signoff) rebuilds release
-# 1.1's layouts, applies the ECO at both levels and signs off the ECO's
-# configurations from the patched copy (mk/round.mk). Release 1.1's own
+# Sign-off from a clean build. Release 1.3 (make signoff) rebuilds release
+# 1.1's layouts and release 1.2's ECO, applies the metal ECO at the top and
+# signs off from the 1.3 copy (mk/revision.mk). Release 1.2's sign-off is make
+# signoff-1.2, from its own copy (mk/round.mk). Release 1.1's own
 # sign-off (make signoff-1.1) runs the whole sign-off of the tile and then of
 # the top, which reads the tile's verdict and power from the tile's run, and
 # our own checks. A level that fails does not stop the next one; the target
@@ -10,9 +11,10 @@
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-1.1 signoff-tile signoff-top
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-tile signoff-top
 
-signoff: signoff-round
+signoff: signoff-revision
+signoff-1.2: signoff-round
 
 signoff-1.1: signoff-tile signoff-top
 	-$(MAKE) checks check-floorplan || echo "own checks" >> $(SIGNOFF_FAILED)
