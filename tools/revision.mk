@@ -44,3 +44,16 @@ $(REV_BUILD)/cva_top/views/slow.done: $(REV_BUILD)/cva_top/views/abstract.done f
 	touch $@
 
 $(REV_BUILD)/cva_top/views/cva_top.v: $(REV_BUILD)/cva_top/views/abstract.done ;
+
+# The hclk paths through the change, in release 1.2's top and in the metal
+# stage, each read in a folder of its own
+.PHONY: revision-paths
+revision-paths: $(REV_BUILD)/cva_top/$(REV_STAGE).odb $(ROUND_BUILD)/cva_top/12_eco.odb eco/revision/paths.tcl
+	for side in 12_eco:$(ROUND_BUILD) $(REV_STAGE):$(REV_BUILD); do \
+	  stage=$${side%%:*}; from=$${side#*:}; work=$(REV_BUILD)/paths/$$stage; \
+	  rm -rf $$work; mkdir -p $$work/reports; \
+	  cp $$from/cva_top/$$stage.odb $$from/cva_top/$$stage.def $$work/; \
+	  $(rev_env) RESULTS_DIR=$$work STAGE=$$stage LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+	    $(LAYPNR) -exit eco/revision/paths.tcl > $$work/paths.log 2>&1 || { tail -20 $$work/paths.log; exit 1; }; \
+	done
+	cat $(REV_BUILD)/paths/12_eco/reports/12_eco_id_paths.rpt $(REV_BUILD)/paths/$(REV_STAGE)/reports/$(REV_STAGE)_id_paths.rpt
