@@ -161,9 +161,25 @@ $(REV_BUILD)/cva_top/$(REV_STAGE).png: $(REV_BUILD)/cva_top/$(REV_STAGE).def flo
 	  openroad -no_init -exit flow/common/image.tcl > $(REV_BUILD)/cva_top/logs/image.log 2>&1 \
 	  || { tail -20 $(REV_BUILD)/cva_top/logs/image.log; exit 1; }
 
-# Pictures for the README and the run record
+# Pictures for the README and the run record: the whole top, and the change's
+# area before and after with only the changed nets' wiring drawn
+REV_AREA := 228 198 286 236
+REV_AREA_NETS := _16977_ _16991_ _17014_ spare_g19_low eco_id_select_n eco_read_bit0_term eco_read_bit1
 .PHONY: doc-images-revision
-doc-images-revision: doc/images/cva_top_revision.png
+doc-images-revision: doc/images/cva_top_revision.png doc/images/revision_area_1.2.png doc/images/revision_area_1.3.png
+
+# $(1) release, $(2) DEF, $(3) nets drawn
+define area_image
+doc/images/revision_area_$(1).png: $(2) eco/revision/net_view.py eco/revision/area_image.tcl
+	mkdir -p doc/images $(REV_BUILD)/images
+	$(PYTHON) eco/revision/net_view.py $(addprefix --net ,$(3)) $(2) $(REV_BUILD)/images/area_$(1).def
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(REV_LEFS_cva_top)" IMAGE_DEF=$(REV_BUILD)/images/area_$(1).def \
+	IMAGE_AREA="$(REV_AREA)" IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit eco/revision/area_image.tcl > $(REV_BUILD)/images/area_$(1).log 2>&1 \
+	  || { tail -20 $(REV_BUILD)/images/area_$(1).log; exit 1; }
+endef
+$(eval $(call area_image,1.2,$(REV_BUILD)/cva_top/start.def,$(filter-out eco_%,$(REV_AREA_NETS))))
+$(eval $(call area_image,1.3,$(REV_BUILD)/cva_top/$(REV_STAGE).def,$(REV_AREA_NETS)))
 
 doc/images/cva_top_revision.png: $(REV_BUILD)/cva_top/$(REV_STAGE).def flow/common/image.tcl
 	mkdir -p doc/images
