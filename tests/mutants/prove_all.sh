@@ -17,6 +17,11 @@ check cva_tile tests/mutants/base_idle_arriving.sv
 check cva_tile tests/mutants/next_column_no_reset.sv
 check cva_tile tests/mutants/last_pixel_kept.sv
 check cva_top tests/mutants/read_layer_follows.sv 8 pass_end_taken tiles_busy start cmd_word
+check cva_tile tests/mutants/row_ready_held.sv 8 credit_available gather_blocked window_ready base_idle drained
+check cva_top tests/mutants/west_onward_stuck.sv 8 pix_ready pass_open frame_rows
+check cva_tile tests/mutants/pass_results_counted.sv 8 gather_blocked window_ready base_idle
+check cva_top tests/mutants/pass_end_late.sv 8 res_valid res_data tile_ctl_busy start cmd_word \
+  u_output.result_valid u_output.result_tag
 
 echo "$proved passed, $failed failed"
 [ $failed -eq 0 ]

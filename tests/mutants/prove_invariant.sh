@@ -20,8 +20,12 @@ top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' 
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json)
 grep -q "^bind $top " "$claim" || { echo "prove_invariant: $claim binds nothing into $top"; exit 2; }
 
+# The prover has one clock, so each flop behind a clock gate becomes a flop with the gate's enable
+files=$(python3 tests/mutants/gates_as_enables.py "$work/rtl" $files) \
+  || { echo "prove_invariant: the clock gates of $level were not converted"; exit 2; }
+
 # The level with its outputs taken away, so that only the cone of the claim is left.
-# The SRAM macros are black boxes and the clock gates keep their model.
+# The SRAM macros are black boxes.
 {
   echo "read_slang --top $top tests/mutants/macro_stubs.sv tb/models/ICGx1_ASAP7_75t_R.sv $files $claim"
   echo "hierarchy -check -top $top"
