@@ -143,13 +143,39 @@ fails = "bench"
 patch = "eco/round/faults/round_bit_from_s.patch"
 fails = "bench"
 
-# The kernel store's surviving mutant changes no output: an invariant of the
-# design, proved by induction under one stated assumption (tests/mutants),
+# The kernel store's surviving mutant (100) changes no output: an invariant
+# of the design, proved by induction with pass_end_taken cut (tests/mutants),
 # and the proof fails on a fault planted against it
 [[fault]]
 patch = "tests/mutants/faults/arm_ignores_broadcast.patch"
 command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/read_layer_follows.sv 8 pass_end_taken tiles_busy start cmd_word"
 says = "not proved: read_layer_follows fails"
+
+# Mutant 28 of the top changes no port in any cycle: proved against a copy of
+# the mutant's west fork and east stage, resting on the tiles taking every
+# pixel inside a row (proved) and on a pass opening only with the pixel bus
+# empty (assumed). Mutant 100's assumption that no pass end is taken within
+# 64 cycles of a tile start is proved too, resting on the tiles' count of
+# results. Each proof fails on a fault planted against it (tests/mutants).
+[[fault]]
+patch = "tests/mutants/faults/row_opened_early.patch"
+command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/row_ready_held.sv 8 credit_available gather_blocked window_ready base_idle drained"
+says = "not proved: the induction step of row_ready_held fails"
+
+[[fault]]
+patch = "tests/mutants/faults/fork_waits_both.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/west_onward_stuck.sv 8 pix_ready pass_open frame_rows"
+says = "not proved: the induction step of west_onward_stuck fails"
+
+[[fault]]
+patch = "tests/mutants/faults/results_pushed_twice.patch"
+command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/pass_results_counted.sv 8 gather_blocked window_ready base_idle"
+says = "not proved: the induction step of pass_results_counted fails"
+
+[[fault]]
+patch = "tests/mutants/faults/pass_end_held.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/pass_end_late.sv 8 res_valid res_data tile_ctl_busy start cmd_word u_output.result_valid u_output.result_tag"
+says = "not proved: the induction step of pass_end_late fails"
 
 # Release 1.2's routed top is the start. Only wiring on M1 to M4 and the vias
 # between them changes. The spares that the change wires in (spare_g19_inv0,
