@@ -47,10 +47,12 @@ $(REV_BUILD)/base.checked: $(REV_BASE_FILES) eco/revision/release-1.2.sha256
 	touch $@
 
 # The tile is release 1.2's, unchanged: its layout, its views and release
-# 1.1's tile as the frozen check's start
+# 1.1's tile as the frozen check's start. The extraction and the views come
+# with the report and view stamps.
 REV_TILE_FILES := 12_eco.def 12_eco.odb 12_eco.spef start.def views/cva_tile.gds views/cva_tile.lef views/cva_tile.v \
   views/cva_tile.spef views/cva_tile_slow.lib views/cva_tile_typical.lib views/cva_tile_fast.lib
-$(REV_BUILD)/cva_tile/views/cva_tile.lef: $(REV_BUILD)/base.checked $(addprefix $(ROUND_BUILD)/cva_tile/,$(REV_TILE_FILES))
+REV_TILE_MADE_BY := 12_eco.def 12_eco.odb start.def reports/12_eco.rpt views/abstract.done views/slow.done views/cva_tile.gds
+$(REV_BUILD)/cva_tile/views/cva_tile.lef: $(REV_BUILD)/base.checked $(addprefix $(ROUND_BUILD)/cva_tile/,$(REV_TILE_MADE_BY))
 	mkdir -p $(REV_BUILD)/cva_tile/views
 	$(foreach file,$(REV_TILE_FILES),cp $(ROUND_BUILD)/cva_tile/$(file) $(REV_BUILD)/cva_tile/$(file) &&) true
 	cd $(REV_BUILD)/cva_tile && cmp 12_eco.def $(CURDIR)/$(ROUND_BUILD)/cva_tile/12_eco.def
