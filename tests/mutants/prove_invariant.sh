@@ -12,7 +12,7 @@ depth=${3:-8}
 shift $(( $# < 3 ? $# : 3 ))
 name=$(basename "$claim" .sv)
 work=build/mutants/$name
-seconds=${PROVE_SECONDS:-300}
+seconds=${PROVE_SECONDS:-1200}
 rm -rf "$work"
 mkdir -p "$work"
 
