@@ -270,75 +270,88 @@ and the tie net is ``spare_g<group>_low``. A fix reconnects the pins it needs
 and leaves the rest tied. The spare flops are on no scan chain, and the scan
 check passes over every ``spare_`` name. A fix that gives a spare flop a
 function must therefore stitch it into a chain and rename it, or the check
-will not see it. Group centres are in the level's own
-coordinates. The tables are written by eco/spare_table.py from the ECO's
-final DEF of each level (run eco-3).
+will not see it.
+
+Release 1.3 wires three spares of group 19 at the top into the ID read
+(INVx2 ``spare_g19_inv0``, AND2x2 ``spare_g19_and24`` and OR2x2
+``spare_g19_or25``) and frees no gate. The tables below count as a spare
+every cell whose inputs are all on a tie-low net and whose outputs load
+nothing, whatever its name, so the wired spares have left group 19. They are
+written by ``make spare-tables`` (eco/spare_table.py) from the final DEF of
+each level in the 1.3 copy: release 1.2's tile, unchanged, and the metal
+stage's top. Group centres are in the level's own coordinates.
+
+Masks
+~~~~~
+
+Release 1.3 changes only the masks of M1 to M4 and of the vias V1 to V3 at
+the top. Its base layers, V4, M5 to M9 and the whole tile are release 1.2's.
 
 cva_tile: 29 groups, 348 cells (29 AND2x2_ASAP7_75t_R, 29 AO22x1_ASAP7_75t_R, 29 AOI21x1_ASAP7_75t_R, 29 BUFx2_ASAP7_75t_R, 29 INVx2_ASAP7_75t_R, 29 NAND2x1_ASAP7_75t_R, 29 NOR2x1_ASAP7_75t_R, 29 OAI21x1_ASAP7_75t_R, 29 OR2x2_ASAP7_75t_R, 29 SDFHx1_ASAP7_75t_R, 29 TIELOx1_ASAP7_75t_R, 29 XOR2x1_ASAP7_75t_R).
 
-===== ================== =====
-Group Centre (um)        Cells
-===== ================== =====
-0     11.3, 53.9         12
-1     32.7, 53.1         12
-2     53.2, 51.2         12
-3     75.3, 52.9         12
-4     94.6, 55.3         12
-5     117.8, 54.1        12
-6     138.5, 52.4        12
-7     157.0, 52.7        12
-8     180.8, 53.5        12
-9     200.6, 53.1        12
-10    221.7, 52.3        12
-11    11.9, 75.8         12
-12    32.3, 73.9         12
-13    53.7, 73.8         12
-14    95.0, 73.4         12
-15    117.0, 75.2        12
-16    137.3, 75.7        12
-17    159.3, 74.8        12
-18    179.4, 75.9        12
-19    200.9, 75.4        12
-20    221.8, 75.7        12
-21    8.9, 134.6         12
-22    32.3, 137.6        12
-23    52.3, 138.6        12
-24    71.6, 137.8        12
-25    155.4, 138.9       12
-26    180.0, 138.1       12
-27    199.3, 136.7       12
-28    220.8, 135.6       12
-===== ================== =====
+====================== ================== =====
+Tie cell               Centre (um)        Cells
+====================== ================== =====
+spare_g0_tie           11.3, 53.9         12
+spare_g1_tie           32.7, 53.1         12
+spare_g2_tie           53.2, 51.2         12
+spare_g3_tie           75.3, 52.9         12
+spare_g4_tie           94.6, 55.3         12
+spare_g5_tie           117.8, 54.1        12
+spare_g6_tie           138.5, 52.4        12
+spare_g7_tie           157.0, 52.7        12
+spare_g8_tie           180.8, 53.5        12
+spare_g9_tie           200.6, 53.1        12
+spare_g10_tie          221.7, 52.3        12
+spare_g11_tie          11.9, 75.8         12
+spare_g12_tie          32.3, 73.9         12
+spare_g13_tie          53.7, 73.8         12
+spare_g14_tie          95.0, 73.4         12
+spare_g15_tie          117.0, 75.2        12
+spare_g16_tie          137.3, 75.7        12
+spare_g17_tie          159.3, 74.8        12
+spare_g18_tie          179.4, 75.9        12
+spare_g19_tie          200.9, 75.4        12
+spare_g20_tie          221.8, 75.7        12
+spare_g21_tie          8.9, 134.6         12
+spare_g22_tie          32.3, 137.6        12
+spare_g23_tie          52.3, 138.6        12
+spare_g24_tie          71.6, 137.8        12
+spare_g25_tie          155.4, 138.9       12
+spare_g26_tie          180.0, 138.1       12
+spare_g27_tie          199.3, 136.7       12
+spare_g28_tie          220.8, 135.6       12
+====================== ================== =====
 
-cva_top, along the spine: 26 groups, 312 cells (26 AND2x2_ASAP7_75t_R, 26 AO22x1_ASAP7_75t_R, 26 AOI21x1_ASAP7_75t_R, 26 BUFx2_ASAP7_75t_R, 26 INVx2_ASAP7_75t_R, 26 NAND2x1_ASAP7_75t_R, 26 NOR2x1_ASAP7_75t_R, 26 OAI21x1_ASAP7_75t_R, 26 OR2x2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 26 TIELOx1_ASAP7_75t_R, 26 XOR2x1_ASAP7_75t_R).
+cva_top: 26 groups, 309 cells (25 AND2x2_ASAP7_75t_R, 26 AO22x1_ASAP7_75t_R, 26 AOI21x1_ASAP7_75t_R, 26 BUFx2_ASAP7_75t_R, 25 INVx2_ASAP7_75t_R, 26 NAND2x1_ASAP7_75t_R, 26 NOR2x1_ASAP7_75t_R, 26 OAI21x1_ASAP7_75t_R, 25 OR2x2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 26 TIELOx1_ASAP7_75t_R, 26 XOR2x1_ASAP7_75t_R).
 
-===== ================== =====
-Group Centre (um)        Cells
-===== ================== =====
-0     16.2, 171.9        12
-1     49.0, 171.9        12
-2     81.8, 171.9        12
-3     114.6, 171.9       12
-4     147.4, 171.9       12
-5     180.1, 171.9       12
-6     278.1, 171.8       12
-7     311.2, 172.0       12
-8     343.9, 172.0       12
-9     376.7, 171.9       12
-10    409.4, 171.7       12
-11    442.3, 171.9       12
-12    475.0, 171.9       12
-13    16.3, 204.7        12
-14    49.0, 204.7        12
-15    81.9, 204.7        12
-16    114.6, 204.7       12
-17    147.4, 204.7       12
-18    180.0, 204.8       12
-19    278.6, 204.5       12
-20    311.2, 204.7       12
-21    344.0, 204.7       12
-22    376.8, 204.7       12
-23    409.5, 204.7       12
-24    442.3, 204.7       12
-25    475.1, 204.7       12
-===== ================== =====
+====================== ================== =====
+Tie cell               Centre (um)        Cells
+====================== ================== =====
+spare_g0_tie           16.2, 171.9        12
+spare_g1_tie           49.0, 171.9        12
+spare_g2_tie           81.8, 171.9        12
+spare_g3_tie           114.6, 171.9       12
+spare_g4_tie           147.4, 171.9       12
+spare_g5_tie           180.1, 171.9       12
+spare_g6_tie           278.1, 171.8       12
+spare_g7_tie           311.2, 172.0       12
+spare_g8_tie           343.9, 172.0       12
+spare_g9_tie           376.7, 171.9       12
+spare_g10_tie          409.4, 171.7       12
+spare_g11_tie          442.3, 171.9       12
+spare_g12_tie          475.0, 171.9       12
+spare_g13_tie          16.3, 204.7        12
+spare_g14_tie          49.0, 204.7        12
+spare_g15_tie          81.9, 204.7        12
+spare_g16_tie          114.6, 204.7       12
+spare_g17_tie          147.4, 204.7       12
+spare_g18_tie          180.0, 204.8       12
+spare_g19_tie          278.6, 204.5       9
+spare_g20_tie          311.2, 204.7       12
+spare_g21_tie          344.0, 204.7       12
+spare_g22_tie          376.8, 204.7       12
+spare_g23_tie          409.5, 204.7       12
+spare_g24_tie          442.3, 204.7       12
+spare_g25_tie          475.1, 204.7       12
+====================== ================== =====

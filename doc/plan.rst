@@ -481,3 +481,104 @@ no start cell moves. The cells that the ECO removes are listed under except
 in eco/round/cva_tile_removed.toml, which eco/write_except.py writes from
 the ECO's own list. The top also keeps its logic and netlist apart from the
 spares.
+
+Release 1.3: the identifier's revision, as a metal-only ECO
+------------------------------------------------------------
+
+Release 1.2 rounds but still reads "CVA1" in ID, so software cannot tell it
+from 1.1. Release 1.3 reads 0x43564132 ("CVA2"): the last character is the
+requantizer's function revision, "1" for truncation and "2" for rounding half
+up. 1.3 replaces 1.2 for every later use. Nothing else in the register map,
+the ports, the datapath or the tile changes.
+
+We treat 1.2's base layers as final, as once the base masks are ordered, so
+the change is metal-only. Every cell of 1.2's routed top keeps its master,
+orientation and place, fillers and spares included, and the change is
+wiring on M1 to M4 with the vias V1 to V3 between them. V4 and M5 to M9 stay
+exactly as in 1.2, which the frozen check holds.
+
+The patch and the copy
+~~~~~~~~~~~~~~~~~~~~~~
+
+eco/revision/revision.patch goes onto a copy of the project of its own,
+build/revision, after round.patch. It holds the ID constant of
+cva_ahb_slave, the ID rows of the interface notes, the top bench's expected
+ID, and the tile cases' directed sums at shift 21 described below. The bench
+line is the one locked line that a patch may change, because the locked top
+bench fixes the value that changes. ``signoff lock`` cannot judge the copy,
+so scripts/check_copy.py compares the copy's locked files (tb/ and both limit
+files) with the root's, where the lock passes, and fails on any difference
+but that one line. Its unit tests show it failing on a second changed line.
+
+The ID select
+~~~~~~~~~~~~~
+
+The read data register loads in the address phase, decoded straight from
+haddr, so a registered select would come a cycle late and be shared by ID and
+CONFIG. The select is therefore the address-phase term: a transfer that may
+read, haddr[12:0] zero, under the reset gating of the existing next value.
+Release 1.2's top netlist has it as one net, ``_17014_`` (AND4 ``_32070_``),
+which alone drives ID bits 14, 22 and 30. In an ID read bit 0 of the next
+value is 1 and bit 1 is 0, so:
+
+* bit 0's OA211 takes ``_16977_ AND NOT _17014_`` on its B input, from the
+  spares INVx2 and AND2x2. The OA211's output runs on M5 to M7 and is left
+  alone.
+* ``ahb_hrdata[1]`` takes ``_16991_ OR _17014_`` on its D pin, from a spare
+  OR2x2.
+
+The spares come from group 19 of the spine, the nearest to the AHB-Lite
+slave (30.7 um from its fence along rows and columns). These are hclk paths
+after the 1.4 ns AHB input budget, so the extra gate and about 65 um of wire
+each way cost little of the 2.857 ns period. Hold gains, and no hold buffer
+can be added anyway.
+
+The metal stage
+~~~~~~~~~~~~~~~
+
+The flow's incremental router moves neighbouring nets and clock trunks
+whatever their wire type, so the stage never routes in the database. It
+starts from 1.2's routed top DEF, after make has rebuilt 1.2 and checked its
+final DEF, database and GDS at both levels against eco/revision/release-1.2.sha256:
+
+1. eco/revision/top.tcl reads the DEF into a scratch session, makes the
+   connection changes listed in eco/revision/changes.tcl, turns every other
+   net's wiring into special wiring, which the router passes by, and routes
+   the changed nets on M2 to M4. Nets whose pins changed are routed anew.
+   The select keeps all its wiring (it reaches M5) as fixed shapes and gets
+   a branch from its driver to the two new pins, with its other pins set
+   aside for the session. The router marks the held wiring at those set-aside
+   pins, and the stage fails on any other marker.
+2. eco/revision/splice.py puts the changed nets' wiring into the start DEF
+   and leaves every other line as it was.
+3. eco/revision/load.tcl reads the result into a database for the flow's
+   reports and views, and runs the router's rule check on the whole top.
+
+No filler step and no repair runs. The spare tables in doc/integration.rst
+are written from each level's final DEF by connectivity (tied-low inputs and
+no load), so the three spares wired in leave group 19 there.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/cva_top_revision.toml has the same limits and entries as
+cva_top_round, reads the 1.3 copy's files, and adds the two planted ID
+faults ("CVA3" and "CVA0"). Its [frozen] table starts from 1.2's top DEF and
+keeps ports, pins, pin order, outline, clock tree and base layers, and the
+layers V4 and M5 to M9. The check refuses an ``except`` name that matches no
+change, and the spares keep their masters and places, so they are named in
+the reason instead. The tile is signed off again from the 1.3 copy with
+cva_tile_round.toml on its unchanged 1.2 layout, so that the top's
+``levels`` check reads a tile verdict of the same run.
+
+Directed rounding at shift 21
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's directed passes at shifts 22 and 23 were meant to meet sums at
+the half. A pass's sum reaches at most 27 x 4 x 128 x 128 = 1,769,472 in
+magnitude, below 2^21, so at shifts 22 and above every reachable sum lies
+below the half and the round bit cannot change an output. The highest shift
+where it can is 21. The 1.3 patch gives the tile case ``tile_rows2`` a first
+pass at shift 21 whose sums hit exactly 2^20 and 2^20 - 1 (228 of each), and
+a planted fault that drops the round bit at shift 21 alone is caught by that
+case and by no case of 1.2. Shifts 8 to 20 still meet no sum at the half.

@@ -38,6 +38,20 @@ cva_top,setup_slack_ns,0.020865
 cva_top,synth_cells,25244
 cva_top,timed_endpoints,44974
 cva_top,wire_length_um,457574
+cva_top_revision,bench_cycles_per_pixel,13.522
+cva_top_revision,cell_area_um2,5653
+cva_top_revision,core_area_um2,179153
+cva_top_revision,die_area_um2,179420
+cva_top_revision,excepted_endpoints,480
+cva_top_revision,exceptions,14
+cva_top_revision,hold_slack_ns,0.00629
+cva_top_revision,max_delays_ns,0.68966
+cva_top_revision,period_ns,0.68966
+cva_top_revision,power_mw,246.944
+cva_top_revision,setup_slack_ns,0.019033
+cva_top_revision,synth_cells,25333
+cva_top_revision,timed_endpoints,44974
+cva_top_revision,wire_length_um,458026
 cva_top_round,bench_cycles_per_pixel,13.522
 cva_top_round,cell_area_um2,5653
 cva_top_round,core_area_um2,179153
