@@ -1,6 +1,7 @@
 // Claim for the assumption of read_layer_follows: pass_end_taken stays low in
 // the cycle of a tile start and the 64 cycles after it, and in the 64 cycles
-// after a core reset
+// after a core reset. It rises only when every tile has given the H x 320
+// results of its pass, which pass_opens_empty assumes.
 module pass_end_late_claim (
   input logic       clk,
   input logic       core_reset,
@@ -155,6 +156,9 @@ module pass_end_late_claim (
     // The claim
     if (reset_seen && pass_end_taken)
       assert (!tile_start && quiet >= 7'd64);
+    if (reset_seen && !core_reset && pass_end_taken)
+      for (int k = 0; k < 4; k++)
+        assert (given[k] == 19'(rows[k]) * 19'd320);
 
     // Leaving a core reset
     if (reset_seen && !core_reset && !settled) begin

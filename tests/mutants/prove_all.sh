@@ -22,6 +22,9 @@ check cva_top tests/mutants/west_onward_stuck.sv 8 pix_ready pass_open frame_row
 check cva_tile tests/mutants/pass_results_counted.sv 8 gather_blocked window_ready base_idle
 check cva_top tests/mutants/pass_end_late.sv 8 res_valid res_data tile_ctl_busy start cmd_word \
   u_output.result_valid u_output.result_tag
+check cva_tile tests/mutants/pass_pixels_taken.sv 8 gather_blocked window_ready base_idle
+check cva_top tests/mutants/pass_opens_empty.sv 8 pix_ready tile_ctl_busy res_valid res_ready pass_end_taken \
+  start cmd_word broadcast_busy
 
 echo "$proved passed, $failed failed"
 [ $failed -eq 0 ]
