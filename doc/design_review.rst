@@ -7,8 +7,10 @@ first worked through normal operation, the second through limits, errors and
 mode changes, and the third recomputed the budgets. A second reading of the
 plan added the cases C1 and C2, a reading of release 1.0 before the power
 work of release 1.1 added G1 to G4, the review of the plan for release 1.2
-(rounding as an ECO, spare cells) added E1 to E5, and a reading of release
-1.1 added H1 to H5. Each row gives the failing case as it was shown, the fix that
+(rounding as an ECO, spare cells) added E1 to E5, a reading of release
+1.1 added H1 to H5, and the review of the plan for release 1.3 (the
+identifier's revision as a metal-only ECO) added K1 to K5, with J1, J3 and J5
+from a reading of release 1.2. Each row gives the failing case as it was shown, the fix that
 went into the plan, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -300,3 +302,95 @@ went into the plan, and the test or run that covers it, with its result.
        ECO's cells do not touch it, so no fix.
      - The drop check of the tile's ECO sign-off.
      - 0.75% at the same clock leaf (run release-1.2)
+   * - K1
+     - No registered select exists: the read data register loads in the
+       address phase from the haddr decode, and the only registered address
+       (pending_address) comes a cycle late and is shared by ID and CONFIG.
+       Spares driven by it would flip bits 0 and 1 of the next transfer.
+     - high
+     - The select is the address-phase term, found in 1.2's netlist as the
+       net ``_17014_`` (AND4 ``_32070_``), which alone drives ID bits 14, 22
+       and 30: bit 0's OA211 takes ``_16977_ AND NOT _17014_`` and bit 1's D
+       pin ``_16991_ OR _17014_``, from three spares of group 19.
+     - The top bench's ID reads (single, in a burst, after a write) on the
+       metal stage's netlist; the equivalence proof of that netlist against
+       the patched RTL; sign-off's equiv and rtl checks.
+     - ID reads 0x43564132 in every ID read of the top bench on the 1.3 copy; the metal stage's netlist proved equal to the patched RTL; equiv and rtl pass (runs rc13 and release-1.3)
+   * - K2
+     - The flow cannot hold wires: 1.2's top ECO rerouted 42 nets for 26
+       tie nets, so a metal stage built the same way would fail base_layers
+       and the layers above M4 and could move hold-critical wires.
+     - high
+     - A scratch session from the DEF holds every other net as special
+       wiring, routes the changed nets on M2 to M4, and the wiring is spliced
+       into the start DEF; the select keeps its wiring and gains a branch. No
+       filler step and no repair.
+     - The frozen check with base_layers and V4 to M9, its nets_rerouted
+       against the estimate, and hold at FF from the new extraction.
+     - frozen passes 16 of 16 with nets_rerouted 7 as estimated; hold at FF +6.3 ps at the top and in the flat timing (runs rc13 and release-1.3)
+   * - K3
+     - The judging bench is outside the lock: the copy's top bench is
+       patched and ``signoff lock`` cannot judge the copy.
+     - high
+     - scripts/check_copy.py compares the copy's tb/ and limit files with the
+       root's and fails on any difference but the one ID line.
+     - The check in CI and in the release run; its unit tests, and a copy
+       with a second changed line in the top bench.
+     - passes on the 1.3 copy (8 locked files, the ID line allowed); fails on a second changed line of the top bench
+   * - K4
+     - CI time: 1.3 adds a third copy, its synthesis and benches, a top
+       proof and a routing stage.
+     - medium
+     - The metal stage routes only the changed nets (20 s), the copy's
+       benches run beside the 1.2 ECO, and nothing had to move to ``make
+       signoff``.
+     - The CI time of a clean clone, in the README.
+     - 25.4 minutes for a clean clone of 065734e beside the release run, 24.1 minutes for one of 27655d9 alone
+   * - K5
+     - 1.2's base layers were not pinned: only 1.1's sums were committed.
+     - medium
+     - eco/revision/release-1.2.sha256 holds the sums of 1.2's final DEF,
+       database and GDS at both levels; make checks them before the metal
+       stage. The GDS merge now writes no time stamps, so that a GDS repeats.
+     - The release run's sum check.
+     - the six sums match in the release run
+   * - J1
+     - The directed passes at shifts 22 and 23 meet only zero sums, so no
+       directed case tries the round bit at a high shift.
+     - medium
+     - No reachable sum reaches 2^21 (the largest is 1,769,472), so sums at
+       the half cannot be given at 22 or 23, and the round bit cannot change
+       an output there. The 1.3 cases instead give shift 21, the highest
+       shift where it can, sums of exactly 2^20 and 2^20 - 1 (228 of each).
+     - The tile bench in the 1.3 copy, and the planted fault
+       ``round_bit_high_shifts`` (round bit dropped at shift 21) in
+       cva_tile_round.toml there.
+     - caught by the new cases (tile_rows2, pass 0, column 320) and by no case of 1.2
+   * - J3
+     - Mutant 28 of the top has neither test nor proof, and mutant 100's
+       proof assumes that pass_end_taken stays low for 64 cycles after a
+       tile start.
+     - medium
+     - Mutant 28 changes no port in any cycle, so no bench can see it and
+       it uses no freedom of timing that doc/interface.rst would have to
+       state: a proof shows its pixel bus equal to the design's, resting on
+       a tile taking every pixel inside a row and on a pass opening on an
+       empty pixel bus. Release 1.3 assumed the second; a later commit on
+       main proves it (pass_opens_empty, with the tile claim
+       pass_pixels_taken). The pass-end assumption is proved for the
+       unchanged RTL.
+     - ``make mutant-proofs`` (ten proofs since that commit, eight in
+       release 1.3, in CI); four faults in cva_top_revision.toml, one
+       against each proof that 1.3 added, and two more in tests/mutants run
+       by hand against the later proofs.
+     - the eight proofs of 1.3 pass in 3.6 min and each fails on its fault;
+       the ten proofs pass in 4.3 min, and both later ones fail on their
+       faults
+   * - J5
+     - cva_top_round.toml said the chain ends are held still in func,
+       against the rule of 1.2.
+     - minor
+     - Both top configurations now say that the chain ends are timed in
+       func at the core clock with 0.1 ns at the port.
+     - Reading the configurations.
+     - done

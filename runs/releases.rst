@@ -17,6 +17,10 @@ Release Commit       Run           Verdicts                                  Rec
 1.2     612f1bf63bd1 release-1.2   SIGNOFF PASS cva_tile_round (30 passed)  release-1.2.rst
                                    and cva_top_round (31 passed); lock
                                    passes at the root; own checks pass
+1.3     065734eeb4d8 release-1.3   SIGNOFF PASS cva_tile_round (30 passed)  release-1.3.rst
+                                   and cva_top_revision (31 passed),
+                                   from the 1.3 copy; lock passes at the
+                                   root; own checks and copy check pass
 ======= ============ ============= ========================================= ==================
 
 Release 1.0's commit was checked out again while 1.1 was built: synthesis of
@@ -31,4 +35,13 @@ release-1.1 (eco/round/release-1.1.sha256) before applying the ECO. Its
 sign-off covers the ECO's configurations, signoff/cva_tile_round.toml and
 signoff/cva_top_round.toml; release 1.1's own configurations were not run
 again.
+
+Release 1.3 is a metal-only ECO on release 1.2's routed top: its run rebuilt
+release 1.1's databases and release 1.2's ECO, checked 1.2's final DEF,
+database and GDS at both levels against eco/revision/release-1.2.sha256, and
+only then ran the metal stage. Its sign-off covers cva_tile_round.toml again,
+from the 1.3 copy on 1.2's unchanged tile, and cva_top_revision.toml. Release
+1.2's sign-off (``make signoff-1.2``) and release 1.1's (``make
+signoff-1.1``) were not run again. Release 1.3 replaces release 1.2 for every
+later use.
 

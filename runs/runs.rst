@@ -88,4 +88,12 @@ release-1.2   cva_top  ECO            +18.9   0     +6.3  0        0       5,652
 release-1.2   cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.2.rst
 release-1.2   cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.2.rst
 release-1.2   cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      release-1.2.rst
+rev-1         cva_top  metal stage    +18.9   0     +6.3  0        0       5,652    eco-revision.rst
+rev-2         cva_top  metal stage    +18.9   0     +6.3  0        0       5,652    eco-revision.rst
+rev-2         cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      eco-revision.rst
+rc13          cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.3.rst
+rc13          cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.3.rst
+release-1.3   cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.3.rst
+release-1.3   cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.3.rst
+release-1.3   cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      release-1.3.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

@@ -7,7 +7,7 @@ pass, and ends the last pass with a soft-argmin to a disparity with four
 fractional bits. It is built on ASAP7 with a yield-approved subset of the
 standard cells, at 1.45 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![The routed top of release 1.2: four tiles around the spine](doc/images/cva_top_round.png)
+![The routed top of release 1.3: four tiles around the spine](doc/images/cva_top_revision.png)
 
 The block has two levels: `cva_tile`, a hardened partition placed four times
 with 26 SRAMs each, and `cva_top`, which holds the spine logic, two kernel
@@ -18,41 +18,68 @@ SRAMs and the ports. The plan, the interface and the review are in
 
 ## Status
 
-Release 1.2 rounds half up in the requantizer, where 1.1 truncated, and is
-made as an ECO on release 1.1's signed-off layouts, with spare cells at both
-levels for later metal-only fixes. One `make -j2 signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 612f1bf (run release-1.2, 102 minutes) rebuilt release 1.1's layouts byte for byte, applied the ECO at both levels, and gave `SIGNOFF PASS cva_tile_round: 30 passed` and `SIGNOFF PASS cva_top_round: 31 passed` from the patched copy, our own checks on the ECO's netlists passed, and `signoff lock` passed at the project's root; `make handoff` then gathered the hand-off set. Later commits change documents, run records and the rule that draws the README's pictures only. Release 1.1's own
-configurations stand as signed off by run release-1.1 (commit 404e9d8); `make
-signoff-1.1` runs them again. Every 1.2 figure below comes from run
-release-1.2 unless its row names another, 1.1's from run release-1.1 and
-1.0's from run release-1.0 (commit d6a1aa5). Releases are listed by commit in
-[runs/releases.rst](runs/releases.rst); the records are
+Release 1.3 is release 1.2 with ID reading 0x43564132 ("CVA2") instead of
+0x43564131 ("CVA1"), made as a metal-only ECO on release 1.2's routed top, and
+it replaces release 1.2 for every later use: 1.2 already rounds but reads
+"CVA1", so software could not tell it from 1.1. The last character of ID is
+the requantizer's function revision, "1" for truncation and "2" for rounding
+half up; releases 1.0 to 1.2 read 0x43564131. One `make -j2 signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 065734e (run release-1.3, 106 minutes) rebuilt release 1.1's layouts and release 1.2's ECO byte for byte, checked 1.2's final layouts against their sums, ran the metal ECO, and gave `SIGNOFF PASS cva_tile_round: 30 passed` and `SIGNOFF PASS cva_top_revision: 31 passed` from the 1.3 copy; our own checks on the 1.3 netlists, the top's equivalence proof and the copy check passed, and `signoff lock` passed at the project's root. `make handoff` then gathered the hand-off set. Later commits on main change documents, run records and pictures, and add two mutant proofs under tests/mutants. They change no file that the layouts read; the one sign-off input they touch is the claim pass_end_late.sv, which gained an assertion, and the top's planted fault against it still ends in a failing induction step.
+
+Every 1.3 figure below comes from run release-1.3 unless its row names
+another, 1.2's from run release-1.2 (commit 612f1bf), 1.1's from run
+release-1.1 (commit 404e9d8) and 1.0's from run release-1.0 (commit d6a1aa5).
+Releases are listed by commit in [runs/releases.rst](runs/releases.rst); the
+records are [runs/release-1.3.rst](runs/release-1.3.rst),
 [runs/release-1.2.rst](runs/release-1.2.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst) and
-[runs/release-1.0.rst](runs/release-1.0.rst), the ECO's own runs are in
+[runs/release-1.0.rst](runs/release-1.0.rst), the ECOs' own runs are in
+[runs/eco-revision.rst](runs/eco-revision.rst) and
 [runs/eco-round.rst](runs/eco-round.rst), and the table of runs is
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | 1.2 | 1.1 | 1.0 |
-| --- | --- | --- | --- | --- |
-| Requantizer | (1.2) rounds half up | rounds half up | truncates | truncates |
-| Power at the workload | tile at most 65.4 mW, top at most 270 mW (goals of 1.1) | tile 59.80 mW, top 246.9 mW | tile 59.10, top 244.1 mW | tile 70.73, top 291.4 mW |
-| Core clock, setup at SS | 1.45 GHz, 20 ps uncertainty, 5% OCV | tile +15.2 ps; top +19.0 ps; flat +14.7 ps | tile +38.0; top +20.9; flat +16.5 ps | tile +16.0; top +18.3; flat +12.6 ps |
-| Hold at SS and FF | met, 8 ps uncertainty; +5 ps at FF (goal of 1.1) | tile +6.8 ps; top +6.3 ps; flat +6.3 ps | tile +5.7; top +6.3; flat +6.3 ps | tile +4.2; top +2.2; flat +2.6 ps |
-| Fabric clock and scan shift | 350 MHz; 100 MHz | met in both modes at SS and FF | met | met |
-| Scan chain ends in func | (1.2) timed at the core clock at both levels | tile chain ends held to 350 ps outside the tile | timed at the top only | timed at the top only |
-| Cell list | no unapproved master in any netlist | none in either final netlist, spares and ECO cells included | none | none |
-| SLVT share | at most 32% at each level | tile 18.0%, top 2.7% | tile 16.8%, top 2.7% | tile 8.7%, top 2.3% |
-| Hold buffers | under 7% of cell area at each level | tile 1.80%, top 2.48% | tile 1.85%, top 2.50% | tile 1.92%, top 1.56% |
-| Throughput | at most 15.73 cycles a pixel | 13.522 on the workload case; 13.538 over a whole frame at P = 1 and 3 on the patched RTL | 13.522; 13.538 (full-frame-2) | 13.52; 13.538 (full-frame-1) |
-| Tile outline | 3:2 at 62% starting utilization | 233.28 x 155.52 um, 64.1% after the ECO | the same, 63.7% | the same, 64.1% |
-| Tile routing | M1 to M6, one M6 track in three kept free | met, no router marker | met | met |
-| Top | mirrored 2x2 around a spine, channel at most 12 um, signals to M7 | 477.384 x 375.84 um die, 10.824 um channel | the same | the same |
-| Static drop | 1.0% in the tile, 2.0% at the top | tile 0.75%; top 0.45% at the bumps | tile 0.74%; top 0.45% | tile 0.54%; top 0.51% |
-| Scan | full scan, chains of about 1,000 flops at most | 44 chains of at most 908 flops, all shift; spare flops off the chains | 44 chains of at most 908 | 44 chains of at most 909 |
-| ECO | (1.2) start cells kept, except what the patch removes | tile: 2,935 cells added (2,075 cone cells, 512 buffers, 348 spares), 1,305 removed, none moved or resized; top: 312 spares added, nothing else changed | n/a | n/a |
-| Sign-off | SIGNOFF PASS at each level in one clean run | SIGNOFF PASS at both levels under the ECO's configurations, with the lock checked at the root | SIGNOFF PASS at both levels, with the lock check | SIGNOFF PASS at both levels |
+| Target | Specification | 1.3 | 1.2 | 1.1 | 1.0 |
+| --- | --- | --- | --- | --- | --- |
+| ID | (1.3) 0x43564132 "CVA2" | 0x43564132 "CVA2" | 0x43564131 "CVA1" | 0x43564131 | 0x43564131 |
+| Requantizer | (1.2) rounds half up | rounds half up | rounds half up | truncates | truncates |
+| Power at the workload | tile at most 65.4 mW, top at most 270 mW (goals of 1.1) | tile 59.80 mW, top 246.9 mW | tile 59.80, top 246.9 mW | tile 59.10, top 244.1 mW | tile 70.73, top 291.4 mW |
+| Core clock, setup at SS | 1.45 GHz, 20 ps uncertainty, 5% OCV | tile +15.2 ps; top +19.0 ps; flat +14.7 ps | tile +15.2; top +19.0; flat +14.7 ps | tile +38.0; top +20.9; flat +16.5 ps | tile +16.0; top +18.3; flat +12.6 ps |
+| Hold at SS and FF | met, 8 ps uncertainty; +5 ps at FF (goal of 1.1) | tile +6.8 ps; top +6.3 ps; flat +6.3 ps | tile +6.8; top +6.3; flat +6.3 ps | tile +5.7; top +6.3; flat +6.3 ps | tile +4.2; top +2.2; flat +2.6 ps |
+| Fabric clock and scan shift | 350 MHz; 100 MHz | met in both modes at SS and FF; the changed hclk paths keep over 640 ps of setup | met | met | met |
+| Scan chain ends in func | (1.2) timed at the core clock at both levels | as 1.2 | tile chain ends held to 350 ps outside the tile | timed at the top only | timed at the top only |
+| Cell list | no unapproved master in any netlist | none in either final netlist | none, spares and ECO cells included | none | none |
+| SLVT share | at most 32% at each level | tile 18.0%, top 2.7% | tile 18.0%, top 2.7% | tile 16.8%, top 2.7% | tile 8.7%, top 2.3% |
+| Hold buffers | under 7% of cell area at each level | tile 1.80%, top 2.48% | tile 1.80%, top 2.48% | tile 1.85%, top 2.50% | tile 1.92%, top 1.56% |
+| Throughput | at most 15.73 cycles a pixel | 13.522 on the workload case | 13.522; 13.538 over a whole frame at P = 1 and 3 on the patched RTL | 13.522; 13.538 (full-frame-2) | 13.52; 13.538 (full-frame-1) |
+| Tile outline | 3:2 at 62% starting utilization | 1.2's tile, unchanged | 233.28 x 155.52 um, 64.1% after the ECO | the same, 63.7% | the same, 64.1% |
+| Tile routing | M1 to M6, one M6 track in three kept free | 1.2's | met, no router marker | met | met |
+| Top | mirrored 2x2 around a spine, channel at most 12 um, signals to M7 | 477.384 x 375.84 um die, 10.824 um channel; no router marker | the same | the same | the same |
+| Static drop | 1.0% in the tile, 2.0% at the top | tile 0.75%; top 0.45% at the bumps | tile 0.75%; top 0.45% | tile 0.74%; top 0.45% | tile 0.54%; top 0.51% |
+| Scan | full scan, chains of about 1,000 flops at most | 8 and 44 chains of at most 908 flops, all shift | 44 chains of at most 908 flops, all shift; spare flops off the chains | 44 chains of at most 908 | 44 chains of at most 909 |
+| ECO | (1.2) start cells kept, except what the patch removes; (1.3) metal only, V4 and M5 up unchanged | top: no cell added, removed, moved or resized; 7 nets rerouted, on M1 to M4 and V1 to V3; 3 spares wired in | tile: 2,935 cells added, 1,305 removed, none moved or resized; top: 312 spares added | n/a | n/a |
+| Sign-off | SIGNOFF PASS at each level in one clean run | SIGNOFF PASS at both levels from the 1.3 copy (tile 30, top 31 passed), with the lock checked at the root | SIGNOFF PASS at both levels under the ECO's configurations, with the lock checked at the root | SIGNOFF PASS at both levels, with the lock check | SIGNOFF PASS at both levels |
 
-The ECO copies the fan-in cones of the requantizer's 128 output registers
+The metal ECO traces the ID select in 1.2's top netlist (the net
+`_17014_`, which alone drives ID bits 14, 22 and 30) and wires three spares
+of the nearest spine group into bits 0 and 1 of the read data register's
+next value. A scratch routing session from 1.2's DEF holds every other net
+as special wiring and routes only the seven changed nets, on M2 to M4; their
+wiring is spliced into the DEF and checked with the router's rules, and no
+filler or repair step runs ([doc/plan.rst](doc/plan.rst), section Release
+1.3; [runs/eco-revision.rst](runs/eco-revision.rst)). Before the stage, make
+rebuilds release 1.1 and release 1.2 and checks 1.2's final DEF, database and
+GDS at both levels against `eco/revision/release-1.2.sha256`. The change is
+`eco/revision/revision.patch`, applied after `eco/round/round.patch` to a
+copy of the project in build/revision: the ID constant, the interface
+notes' ID rows, the top bench's expected ID (the one locked line it changes,
+which `scripts/check_copy.py` holds it to) and new tile cases with sums of
+exactly 2^20 and 2^20 - 1 at shift 21. The tile is release 1.2's and is
+signed off again from the 1.3 copy. The spare cells left are listed in
+[doc/integration.rst](doc/integration.rst).
+
+![Release 1.2 and 1.3 around the change, with only the changed nets drawn](doc/images/revision_area_1.2.png)
+![](doc/images/revision_area_1.3.png)
+
+Release 1.2's ECO copies the fan-in cones of the requantizer's 128 output registers
 from a synthesis of the patched RTL into 1.1's routed tile, removes the old
 cones, places the new cells among the locked start cells, routes the touched
 nets and runs the timing ECO with every start cell held in place
@@ -109,20 +136,35 @@ Open items and known weaknesses:
   landing in a register first (review row R11). The top launches it from a
   register within the tile's 220 ps input budget, and the flat timing covers
   the path.
-- Five mutants survive the benches, as in 1.1. For four of them (tile 93,
-  95 and 102, top 100) an invariant of the design that makes the mutated
-  value dead is proved by induction (`make mutant-proofs`,
-  [tests/mutants/README.rst](tests/mutants/README.rst)); mutant 100's proof
-  assumes that a pass end is not taken within 64 cycles of a tile start,
-  which the RTL's latency gives but nothing proves. Mutant 28 of the top
-  has neither a test nor a proof: it delays words only when the east half
-  lags by a whole row, which the specification neither fixes nor forbids,
-  and it matched the design cycle for cycle on five top benches.
-- The directed passes that zero every output come last in their cases, so
-  shifts 22 and 23 meet only zero sums, and the tile bench's longest case
-  now takes 142,267 of its 200,000-cycle watchdog.
+- Five mutants survive the benches, as in 1.1, and each now has a proof
+  (`make mutant-proofs`, ten proofs in CI,
+  [tests/mutants/README.rst](tests/mutants/README.rst)). For tile 93, 95
+  and 102 and top 100 an invariant makes the mutated value dead, and
+  mutant 100's assumption on the pass end is itself proved. Mutant 28 of
+  the top changes no port in any cycle. Release 1.3's commit left one
+  assumption of its proof open, that a pass opens on an empty pixel bus; a
+  later commit on main proves it (pass_opens_empty and pass_pixels_taken).
+  Their two planted faults are run by hand, since the sign-off
+  configuration of release 1.3 holds only the faults of its own eight
+  proofs.
+- No reachable sum meets the half at shifts 22 and above, so the directed
+  rounding cases sit at shift 21 (2^20 and 2^20 - 1). Shifts 8 to 20 meet no
+  sum at the half. To make room, the tile case `tile_rows2` gave up its
+  random first pass, so its stall and gap pattern now carries little data;
+  random data with halos on both sides is still run by `tile_ring`. The tile
+  bench's longest case takes 142,267 of its 200,000-cycle watchdog.
 - The scan check passes over every cell named `spare_`. A fix that gives a
   spare flop a function must stitch it into a chain and rename it.
+- The interface notes at the project's root keep release 1.2's ID rows,
+  because `eco/revision/revision.patch` must apply to them: release 1.3's
+  notes, with 0x43564132 in both rows and 0x43564131 named as the value of
+  releases 1.0 to 1.2, are the patched copy's (build/revision/doc/interface.rst).
+- The metal ECO's frozen check lists no `except`: the three spares it wires
+  in keep their masters and places, and the check refuses names that match
+  no change. They are named in its reason.
+- In the metal stage's scratch session the router marks the ID select's
+  held wiring at its own set-aside pins (14 markers); the stage fails on any
+  other marker, and the router's check of the spliced DEF finds none.
 - Sign-off's DRC runs the deck on a draw of windows, a fifth of each die.
 - The tiles' timing models are written with the 5% OCV in force, and the top
   derates their arcs again. That is pessimistic and was not measured.
@@ -138,8 +180,11 @@ through routing, the floorplan, cell-list and netlist checks, the early
 sign-off of each placed level, and holds the routed levels to slack and
 router markers. For release 1.2 it also runs the locked benches on the
 patched copy at both levels, the ECO of both levels through routing with the
-same holds, the ECO's netlists proved equal to the patched RTL, and the
-mutant proofs. `.ci/run` in a clean clone of the release commit 612f1bf, with an empty HOME, passed in 25 minutes while the release run shared the machine at a higher priority; CI's layout of release 1.1 there came out byte for byte equal to run release-1.1's.
+same holds and the ECO's netlists proved equal to the patched RTL. For
+release 1.3 it runs the benches of the 1.3 copy, checks release 1.2's final
+layouts against their sums, runs the metal stage with the router's check of
+the spliced DEF, proves the metal stage's top netlist equal to the patched
+RTL and runs the copy check; then the mutant proofs. `.ci/run` in a clean clone of commit 27655d9 (the release commit's files with the two later mutant proofs), with an empty HOME, passed in 24.1 minutes on an otherwise idle machine; nothing had to move out of CI. CI's layouts there came out byte for byte equal to release 1.1's and release 1.2's sums, and in an earlier CI run of the same commit the metal stage's DEF equalled run release-1.3's.
 
 | Command | What it does |
 | --- | --- |
@@ -147,20 +192,23 @@ mutant proofs. `.ci/run` in a clean clone of the release commit 612f1bf, with an
 | `make synth-tile synth-top` | synthesis of each level |
 | `make route-tile views-tile route-top views-top` | release 1.1's layout to GDS and the views of each level |
 | `make round` | release 1.2: the patched copy in build/round, its synthesis, and the ECO of both levels to GDS and the views |
-| `make checks` | our own scan shift, reset and flat timing checks (`make round-checks` on the ECO) |
-| `make signoff` | release 1.2 from a clean build: 1.1's layouts checked against run release-1.1, the ECO, the whole sign-off of both ECO configurations from the copy, our own checks on the ECO and the lock; `SIGNOFF_ARGS=--release` adds the release bars |
-| `make signoff-1.1` | release 1.1's own sign-off of both levels and our own checks |
-| `make handoff` | release 1.2's hand-off set with its manifest in build/handoff/ (`make handoff-1.1` for 1.1's) |
+| `make revision` | release 1.3: the copy in build/revision with both patches, its synthesis, release 1.2 checked against its sums, and the metal stage to GDS and the views |
+| `make checks` | our own scan shift, reset and flat timing checks (`make round-checks` on 1.2, `make revision-checks` on 1.3) |
+| `make signoff` | release 1.3 from a clean build: 1.1's layouts and 1.2's checked against their sums, the metal ECO, the whole sign-off of cva_tile_round and cva_top_revision from the 1.3 copy, our own checks, the top's proof, the copy check and the lock; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff-1.2`, `make signoff-1.1` | the sign-off of release 1.2 (from build/round) and of release 1.1 |
+| `make handoff` | release 1.3's hand-off set with its manifest in build/handoff/ (`make handoff-1.2` and `make handoff-1.1` for the earlier ones) |
+| `make revision-paths`, `make spare-tables` | the hclk paths through the metal change before and after, and the spare tables of the integration notes |
 | `make long-bench` | a whole 1280x800 frame through the top's RTL against the model, outside CI (in the copy for 1.2: `make -C build/round BUILD=build long-bench`) |
 | `make mutant-proofs` | the proofs that four surviving mutants change no output |
 | `make power-breakdown` | sign-off's power of each level by group, unit and register group, with the SRAM clock edges a pixel against the least the data flow needs |
 | `make power-tile STAGE=6_detail_place` | the flow's own power estimate of a saved stage, from a gate-level run of its netlist on the workload (also `power-top`, and `power-record` for the committed record) |
-| `make doc-images` | the pictures in this file |
+| `make doc-images doc-images-revision` | the pictures in this file |
 
 Sign-off is the installed `signoff` command, which this project needs; its
 configurations are `signoff/cva_tile.toml` and `signoff/cva_top.toml` for
-release 1.1 and `signoff/cva_tile_round.toml` and
-`signoff/cva_top_round.toml` for release 1.2, and open items stand in
+release 1.1, `signoff/cva_tile_round.toml` and `signoff/cva_top_round.toml`
+for release 1.2, and `signoff/cva_tile_round.toml` (from the 1.3 copy) and
+`signoff/cva_top_revision.toml` for release 1.3, and open items stand in
 `signoff/pending`. Synthesis, the router, the simulator
 and the equivalence checker are described in
 [tools/README.rst](tools/README.rst). The flow also needs OpenROAD, Yosys,
@@ -175,7 +223,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | tb/ | the top and tile testbenches, the long bench and our own SRAM and clock-gate models |
 | model/ | the bit-exact reference model and the vector generators |
 | tests/ | Python tests; tests/cases holds the generated vectors, tests/faults the planted faults, tests/bench a bench of the tile's own, tests/mutants the surviving mutants and their proofs |
-| eco/ | release 1.2's ECO: the patch, its planted faults and the layout scripts of each level |
+| eco/ | the ECOs: release 1.2's (eco/round) and release 1.3's metal change (eco/revision), each with its patch, planted faults and layout scripts |
 | constraints/ | SDC by level and mode |
 | cells/ | the approved cell list, generated by scripts/cell_list.py |
 | flow/ | floorplan, grid, scan, placement, clock, routing and ECO scripts |
