@@ -158,7 +158,7 @@ ends with an ERROR response and changes nothing.
 ====== ====== ========== ========== ======================================
 Offset Name   Access     Reset      Contents
 ====== ====== ========== ========== ======================================
-0x000  ID     read       0x43564131 block identifier ("CVA1")
+0x000  ID     read       0x43564132 block identifier ("CVA2")
 0x004  CONFIG read/write 0x00030320 frame height, pass count, kernel set
 0x008  SHIFT  read/write 0x00000000 requantizer shift of each layer
 0x00C  CTRL   write      0x00000000 START; reads as zero
@@ -168,7 +168,7 @@ Offset Name   Access     Reset      Contents
 ====== ===== ========== ========== ===============================================
 Name   Bits  Field      Reset      Meaning
 ====== ===== ========== ========== ===============================================
-ID     31:0  ID         0x43564131 constant
+ID     31:0  ID         0x43564132 constant
 CONFIG 9:0   ROWS       800        frame height H; a START needs 1 to 800
 CONFIG 18:16 PASSES     3          pass count P; a START needs 1 to 4
 CONFIG 24    SET        0          kernel set of the next frame
@@ -182,6 +182,12 @@ STATUS 1     CORE_RESET 1          the core is in reset or has just left it
 STATUS 2     HELD_SET   0          kernel set of the last frame started
 STATUS 3     LOW_HELD   0          a kernel low half is held
 ====== ===== ========== ========== ===============================================
+
+The last character of ID is the requantizer's function revision, "1" for
+truncation and "2" for rounding half up. Releases 1.0 to 1.2 read
+0x43564131 ("CVA1"), although release 1.2 already rounds, so the host
+cannot tell it from release 1.1. Release 1.3 reads 0x43564132 ("CVA2") and
+replaces release 1.2 for every later use.
 
 Every other bit is reserved, reads as zero and ignores writes. An access to
 an offset in the lower 4 KB that the table does not name ends with ERROR, and

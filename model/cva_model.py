@@ -208,9 +208,11 @@ def accumulate(bases, costs, weights):
 
 
 def requantize(acc, shift):
+    """ReLU, a shift that rounds half up, and saturation at 127."""
     assert 0 <= shift <= 31
     acc = np.asarray(acc, dtype=np.int64)
-    return np.where(acc <= 0, 0, np.minimum(MAX_OUTPUT, acc >> shift)).astype(np.int8)
+    half = (1 << shift) >> 1
+    return np.where(acc <= 0, 0, np.minimum(MAX_OUTPUT, (acc + half) >> shift)).astype(np.int8)
 
 
 def run_pass(bases, costs, weights, shift):

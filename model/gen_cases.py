@@ -14,6 +14,24 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # share of saturated outputs, when the shift is ours to choose
 SATURATED = 0.1
 
+# from this shift on every output is 0, because half a step exceeds the largest sum
+LARGEST_SUM = model.TAPS * model.CHANNELS * 128 * 128
+ZERO_SHIFT = next(shift for shift in range(1, 32) if (1 << (shift - 1)) > LARGEST_SUM)
+HIGH_SHIFT = ZERO_SHIFT - 1
+
+# shifts that the cases of each testbench must use, the sums they must meet,
+# and the shifts whose half and one below it they must meet exactly
+TILE_SHIFTS = (0, 1, HIGH_SHIFT, 22, 23, 24, 31)
+TOP_SHIFTS = (0, 1)
+SUMS = ("half", "below half", "boundary", "below boundary", "zero", "negative")
+TILE_HALVES = (HIGH_SHIFT,)
+TOP_HALVES = ()
+
+# most weights a directed layer has for each output channel, and their values,
+# two in three positive
+DIRECTED_TERMS = 64
+DIRECTED_WEIGHTS = (-3, -2, -1, 1, 2, 3, 1, 2, 3)
+
 
 # Random inputs
 
@@ -92,39 +110,198 @@ def choose_shift(acc, avoid=()):
     raise AssertionError("no free shift")
 
 
+# Directed passes
+
+def make_directed_layer(rng, terms):
+    """`terms` small weights for each output channel."""
+    weights = np.zeros((3, 3, 3, model.CHANNELS, model.CHANNELS), dtype=np.int64)
+    for output in range(model.CHANNELS):
+        for term in range(terms):
+            # every column offset in turn, so that the zero and halo columns still count
+            dc = term % 3
+            dr = int(rng.integers(0, 3))
+            dd = int(rng.integers(0, 3))
+            channel = int(rng.integers(0, model.CHANNELS))
+            weights[dr, dc, dd, output, channel] += int(rng.choice(DIRECTED_WEIGHTS))
+    return weights.astype(np.int8)
+
+
+def sums_met(acc, shift):
+    """How often the sums that test rounding at `shift` occur in `acc`."""
+    acc = np.asarray(acc, dtype=np.int64)
+    counts = {"zero": int(np.sum(acc == 0)), "negative": int(np.sum(acc < 0))}
+    if shift >= 1:
+        unit = 1 << shift
+        half = unit >> 1
+        boundary = 128 * unit - half
+        below_saturation = (acc > 0) & (acc < 127 * unit)
+        counts["half"] = int(np.sum(below_saturation & (acc % unit == half)))
+        counts["below half"] = int(np.sum(below_saturation & (acc % unit == half - 1)))
+        counts["boundary"] = int(np.sum(acc == boundary))
+        counts["below boundary"] = int(np.sum(acc == boundary - 1))
+    return counts
+
+
+def exact_halves(acc, shift):
+    """How often `acc` is exactly 2^(shift-1), and exactly one below it."""
+    acc = np.asarray(acc, dtype=np.int64)
+    if shift < 1:
+        return 0, 0
+    half = 1 << (shift - 1)
+    return int(np.sum(acc == half)), int(np.sum(acc == half - 1))
+
+
+def directed_layer(rng, bases, costs, shift, columns):
+    """Fewest small weights whose sums, in the checked columns, test rounding at `shift`."""
+    for terms in [count for count in range(1, DIRECTED_TERMS + 1) for _ in range(4)]:
+        weights = make_directed_layer(rng, terms)
+        acc = model.accumulate(bases, costs, weights)[:, columns]
+        outputs = model.requantize(acc, shift)
+        levels = np.unique(outputs[(outputs > 0) & (outputs < model.MAX_OUTPUT)]).size
+        zero = np.mean(outputs == 0)
+        saturated = np.mean(outputs == model.MAX_OUTPUT)
+        if min(sums_met(acc, shift).values()) >= 4 and levels == model.MAX_OUTPUT - 1 and \
+                zero <= 0.7 and saturated <= 2 * SATURATED:
+            return weights
+    raise AssertionError(f"no directed layer meets the sums at shift {shift}")
+
+
+def half_frame(bases, costs, shift, spans):
+    """Lays out rows 0 and 1 of the costs in each span, and returns a layer whose
+    sums in row 0 there are exactly 2^(shift-1) or one below it."""
+    half = 1 << (shift - 1)
+    terms, rest = divmod(half, 128 * 128)
+    taps = [(dr, dc, dd, channel) for channel in range(model.CHANNELS)
+            for dr in (0, 1) for dc in (-1, 0, 1) for dd in (-1, 0, 1)]
+    assert rest == 0 and terms < len(taps) and bases.shape[0] >= 2
+
+    # -128 on the first taps, -1 on the last
+    weights = np.zeros((3, 3, 3, model.CHANNELS, model.CHANNELS), dtype=np.int64)
+    for dr, dc, dd, channel in taps[:terms]:
+        weights[dr + 1, dc + 1, dd + 1, :, channel] = -128
+    dr, dc, dd, channel = taps[-1]
+    weights[dr + 1, dc + 1, dd + 1, :, channel] = -1
+
+    # The -1 tap reads a cost of 0 or 1 in every fourth column of row 1, which
+    # gives the half or one below. Every other cost is -128, also where the
+    # last -128 tap reads, one column and one slot before.
+    for first, last in spans:
+        bases[:2, first:last] = 128
+        costs[:2, first:last] = -128
+        for column in range(first, last):
+            if column % 4 == 1:
+                costs[1, column, :, channel] = (np.arange(model.SLOTS) + column // 4) % 2
+    return weights.astype(np.int8)
+
+
 # Frames
 
-def run_chosen(bases, costs, layers, shifts, distinct=False):
-    """Runs the frame, choosing each pass's shift that is given as None."""
-    chosen = []
+def run_plan(rng, bases, costs, layers, plan, columns, distinct=False):
+    """Runs the frame. A pass's plan is a shift, None to choose one, ("directed", shift),
+    or ("half", shift) for a layer that the caller has laid out."""
+    layers = list(layers)
+    fixed = [step[1] if isinstance(step, tuple) else step for step in plan if step is not None]
+    shifts = []
     current = costs
-    for index, weights in enumerate(layers):
-        shift = shifts[index]
-        if shift is None:
-            acc = model.accumulate(bases, current, weights)
-            shift = choose_shift(acc, avoid=chosen if distinct else ())
-        chosen.append(shift)
-        current = model.run_frame(bases, current, [weights], [shift])[0]["outputs"]
-    return chosen, model.run_frame(bases, costs, layers, chosen)
+    for index, step in enumerate(plan):
+        if step is None:
+            acc = model.accumulate(bases, current, layers[index])
+            shift = choose_shift(acc, avoid=shifts + fixed if distinct else ())
+        elif not isinstance(step, tuple):
+            shift = step
+        elif step[0] == "directed":
+            shift = step[1]
+            layers[index] = directed_layer(rng, bases, current, shift, columns)
+        else:
+            shift = step[1]
+        shifts.append(shift)
+        current = model.run_frame(bases, current, [layers[index]], [shift])[0]["outputs"]
+    return shifts, layers, model.run_frame(bases, costs, layers, shifts)
 
 
-def check_spread(name, bases, passes):
+def check_spread(name, bases, passes, shifts, halves=(), columns=slice(None)):
+    """Output spread of each pass. A pass in `halves` only has to meet its
+    exact half and one below it, at least four times each."""
     summary = []
-    for index, result in enumerate(passes):
+    spread = []
+    for index, (result, shift) in enumerate(zip(passes, shifts)):
         outputs = result["outputs"]
+        if index in halves:
+            met = exact_halves(result["acc"][:, columns], shift)
+            assert min(met) >= 4, f"{name} pass {index} misses 2^{shift - 1} or one below"
+            summary.append(f"pass {index}: shift {shift}, {met[0]} at 2^{shift - 1}, "
+                           f"{met[1]} one below, ones {float(np.mean(outputs == 1)):.3f}")
+            continue
+        if shift >= ZERO_SHIFT:
+            assert not outputs.any(), f"{name} pass {index} has outputs at shift {shift}"
+            summary.append(f"pass {index}: shift {shift}, all zero")
+            continue
         zero = float(np.mean(outputs == 0))
         saturated = float(np.mean(outputs == model.MAX_OUTPUT))
         middle = np.unique(outputs[(outputs > 0) & (outputs < model.MAX_OUTPUT)]).size
         assert zero < 0.9 and saturated < 0.3 and middle > 60, f"{name} pass {index} output spread"
-        summary.append(f"pass {index}: zero {zero:.2f} saturated {saturated:.2f} levels {middle + 2}")
+        spread.append(outputs)
+        summary.append(f"pass {index}: shift {shift} zero {zero:.2f} saturated {saturated:.2f} "
+                       f"levels {middle + 2}")
 
-    last = passes[-1]["outputs"]
+    # soft-argmin of the last pass whose outputs spread
+    if not spread:
+        summary.append("no pass spreads")
+        return summary
+    last = spread[-1]
     disparity = model.soft_argmin(bases, last)
     fraction = model.soft_argmin_fraction(last)
     assert np.unique(fraction).size > 20, f"{name} soft-argmin fraction range"
     summary.append(f"q {fraction.min()}..{fraction.max()} ({np.unique(fraction).size} values), "
                    f"D {disparity.min()}..{disparity.max()}")
     return summary
+
+
+def coverage(passes, shifts, columns):
+    """Shifts used, for each sum the shifts at which the checked accumulators
+    meet it, and how often they are exactly a half or one below."""
+    met = {}
+    halves = {}
+    for result, shift in zip(passes, shifts):
+        acc = result["acc"][:, columns]
+        for sum_name, count in sums_met(acc, shift).items():
+            if count:
+                met.setdefault(sum_name, []).append(shift)
+        counts = halves.setdefault(shift, [0, 0])
+        for position, count in enumerate(exact_halves(acc, shift)):
+            counts[position] += count
+    return {"shifts": list(shifts), "sums": met, "halves": halves}
+
+
+def coverage_line(covered):
+    sums = ", ".join(f"{name} at {' '.join(str(shift) for shift in sorted(set(shifts)))}"
+                     for name, shifts in covered["sums"].items())
+    exact = ", ".join(f"2^{shift - 1} x {counts[0]} and one below x {counts[1]} at {shift}"
+                      for shift, counts in covered["halves"].items()
+                      if shift >= HIGH_SHIFT and any(counts))
+    return f"shifts {' '.join(str(shift) for shift in covered['shifts'])}; {sums}" + \
+        (f"; {exact}" if exact else "")
+
+
+def check_coverage(bench, cases, shifts_needed, halves_needed):
+    """Fails unless the cases of one testbench use every shift, meet every sum,
+    and meet the exact halves at least four times each."""
+    shifts = set()
+    sums = set()
+    halves = {}
+    for covered in cases:
+        shifts.update(covered["shifts"])
+        sums.update(covered["sums"])
+        for shift, counts in covered["halves"].items():
+            total = halves.setdefault(shift, [0, 0])
+            total[0] += counts[0]
+            total[1] += counts[1]
+    missing = [f"shift {shift}" for shift in shifts_needed if shift not in shifts]
+    missing += [name for name in SUMS if name not in sums]
+    missing += [f"2^{shift - 1} or one below at shift {shift}" for shift in halves_needed
+                if min(halves.get(shift, [0, 0])) < 4]
+    if missing:
+        raise AssertionError(f"{bench} cases miss: {', '.join(missing)}")
 
 
 # Files
@@ -144,13 +321,17 @@ def hex_words(words, digits):
     return [f"{word:0{digits}x}" for word in words]
 
 
-def top_case(rng, rows, passes, kernel_set, shifts=None, kernel_sets=None, distinct=False):
+def top_case(rng, rows, passes, kernel_set, plan=None, kernel_sets=None, distinct=False,
+             covered=None):
     if kernel_sets is None:
         kernel_sets = make_kernel_sets(rng)
     layers = kernel_sets[kernel_set][:passes]
     bases = make_bases(rng, rows)
     costs = make_costs(rng, rows)
-    chosen, frame = run_chosen(bases, costs, layers, shifts or [None] * passes, distinct)
+    columns = slice(0, model.FRAME_COLS)
+    chosen, layers, frame = run_plan(rng, bases, costs, layers, plan or [None] * passes, columns,
+                                     distinct)
+    kernel_sets[kernel_set][:passes] = layers
 
     # unused layers get shifts of their own, so that a wrong layer's shift shows
     unused = [shift for shift in range(32) if shift not in chosen]
@@ -164,17 +345,29 @@ def top_case(rng, rows, passes, kernel_set, shifts=None, kernel_sets=None, disti
         files[f"in_pass{index}.hex"] = model.hex_lines(
             model.cost_bytes(bases, result["costs"]).reshape(-1, model.COST_BYTES))
         files[f"out_pass{index}.hex"] = model.hex_lines(result["results"])
-    return files, check_spread("top", bases, frame), kernel_sets
+    if covered is not None:
+        covered.update(coverage(frame, chosen, columns))
+    return files, check_spread("top", bases, frame, chosen), kernel_sets
 
 
-def tile_case(rng, rows, passes, strip):
+def tile_case(rng, rows, strip, plan):
     kernel_sets = make_kernel_sets(rng)
-    layers = kernel_sets[0][:passes]
+    layers = kernel_sets[0][:len(plan)]
     bases = make_bases(rng, rows)
     costs = make_costs(rng, rows)
-    chosen, frame = run_chosen(bases, costs, layers, [None] * passes)
+    columns = slice(model.STRIP_COLS * strip, model.STRIP_COLS * (strip + 1))
 
-    files = {"config.hex": hex_words([rows, passes, strip] + chosen, 8)}
+    # A half pass comes first, on costs laid out for it. Its spans cross both
+    # strip edges, so that the halo columns count too.
+    halves = [index for index, step in enumerate(plan) if isinstance(step, tuple) and step[0] == "half"]
+    assert halves in ([], [0])
+    if halves:
+        spans = [(max(0, columns.start - 8), columns.start + 40),
+                 (columns.stop - 40, min(model.FRAME_COLS, columns.stop + 8))]
+        layers[0] = half_frame(bases, costs, plan[0][1], spans)
+    chosen, layers, frame = run_plan(rng, bases, costs, layers, plan, columns)
+
+    files = {"config.hex": hex_words([rows, len(plan), strip] + chosen, 8)}
     for index, result in enumerate(frame):
         files[f"kernel_pass{index}.hex"] = hex_words(model.pack_layer(layers[index]), 16)
         words_in = model.cost_bytes(bases, result["costs"])
@@ -183,47 +376,66 @@ def tile_case(rng, rows, passes, strip):
             model.strip_input(words_in, strip).reshape(-1, model.COST_BYTES))
         files[f"out_pass{index}.hex"] = model.hex_lines(
             model.strip_output(words_out, strip).reshape(-1, model.COST_BYTES))
-    return files, check_spread("tile", bases, frame)
+    summary = check_spread("tile", bases, frame, chosen, halves, columns)
+    return files, summary, coverage(frame, chosen, columns)
 
 
 def build_cases():
     cases = {}
     notes = {}
+    covers = {name: {} for name in ("top_workload", "top_rows1", "top_rows2", "top_passes4",
+                                    "top_switch", "top_rows5")}
 
     rng = np.random.default_rng(20251)
-    cases["top_workload"], notes["top_workload"], _ = top_case(rng, 4, 1, 0, shifts=[6])
+    cases["top_workload"], notes["top_workload"], _ = top_case(rng, 4, 1, 0, plan=[6],
+                                                               covered=covers["top_workload"])
 
     rng = np.random.default_rng(20252)
-    cases["top_rows1"], notes["top_rows1"], rows1_sets = top_case(rng, 1, 1, 0)
+    cases["top_rows1"], notes["top_rows1"], rows1_sets = top_case(rng, 1, 1, 0,
+                                                                  covered=covers["top_rows1"])
 
     rng = np.random.default_rng(20253)
-    cases["top_rows2"], notes["top_rows2"], _ = top_case(rng, 2, 1, 1)
+    cases["top_rows2"], notes["top_rows2"], _ = top_case(rng, 2, 1, 1, covered=covers["top_rows2"])
 
+    # directed passes at shifts 1 and 0 between two random ones, so the disparity still spreads
     rng = np.random.default_rng(20254)
-    cases["top_passes4"], notes["top_passes4"], _ = top_case(rng, 1, 4, 1, distinct=True)
+    cases["top_passes4"], notes["top_passes4"], _ = top_case(
+        rng, 1, 4, 1, plan=[None, ("directed", 1), ("directed", 0), None], distinct=True,
+        covered=covers["top_passes4"])
 
     # runs after top_rows1 on the same kernel store, to change set and pass count
     rng = np.random.default_rng(20255)
-    cases["top_switch"], notes["top_switch"], _ = top_case(rng, 2, 2, 1, kernel_sets=rows1_sets,
-                                                                  distinct=True)
+    cases["top_switch"], notes["top_switch"], _ = top_case(
+        rng, 2, 2, 1, kernel_sets=rows1_sets, distinct=True, covered=covers["top_switch"])
 
     # five rows, so that every tile writes row 4 into the ring slot of row 0
     rng = np.random.default_rng(20260)
-    cases["top_rows5"], notes["top_rows5"], _ = top_case(rng, 5, 1, 0)
+    cases["top_rows5"], notes["top_rows5"], _ = top_case(rng, 5, 1, 0, covered=covers["top_rows5"])
 
     rng = np.random.default_rng(20256)
-    cases["tile_strip0"], notes["tile_strip0"] = tile_case(rng, 3, 2, 0)
+    cases["tile_strip0"], notes["tile_strip0"], covers["tile_strip0"] = \
+        tile_case(rng, 3, 0, [None, None])
 
+    # Shifts from 22 on give only zeros, so they come last
     rng = np.random.default_rng(20257)
-    cases["tile_strip3"], notes["tile_strip3"] = tile_case(rng, 1, 1, 3)
+    cases["tile_strip3"], notes["tile_strip3"], covers["tile_strip3"] = \
+        tile_case(rng, 1, 3, [("directed", 0), ("directed", 1), ("directed", 2), 22])
 
+    # The half at shift 21 needs two rows and costs of -128, so only a first
+    # pass can meet it. Its outputs are 0 and 1, and the passes after it at
+    # shifts 23, 24 and 31 see small or zero inputs.
     rng = np.random.default_rng(20258)
-    cases["tile_rows2"], notes["tile_rows2"] = tile_case(rng, 2, 1, 1)
+    cases["tile_rows2"], notes["tile_rows2"], covers["tile_rows2"] = \
+        tile_case(rng, 2, 1, [("half", HIGH_SHIFT), 23, 24, 31])
 
     # five rows, so that row 4 takes the ring slot of row 0 again
     rng = np.random.default_rng(20259)
-    cases["tile_ring"], notes["tile_ring"] = tile_case(rng, 5, 1, 2)
-    return cases, notes
+    cases["tile_ring"], notes["tile_ring"], covers["tile_ring"] = tile_case(rng, 5, 2, [None])
+
+    for bench, shifts, halves in (("tile", TILE_SHIFTS, TILE_HALVES), ("top", TOP_SHIFTS, TOP_HALVES)):
+        bench_cases = [covered for name, covered in covers.items() if name.startswith(bench + "_")]
+        check_coverage(bench, bench_cases, shifts, halves)
+    return cases, notes, covers
 
 
 def file_text(lines):
@@ -237,7 +449,7 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     arguments = parser.parse_args()
 
-    cases, notes = build_cases()
+    cases, notes, covers = build_cases()
     stale = []
     total = 0
     for name, files in cases.items():
@@ -261,6 +473,7 @@ def main():
             else:
                 path.write_text(text)
         print(f"{name}: " + "; ".join(notes[name]))
+        print(f"{name} covers " + coverage_line(covers[name]))
 
     print(f"total {total} bytes")
     if stale:

@@ -30,7 +30,7 @@ module cva_ahb_slave
   input  logic        core_reset_status
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4356_4131;
+  localparam logic [31:0] ID_VALUE = 32'h4356_4132;
 
   typedef enum logic [2:0] {
     FREE,

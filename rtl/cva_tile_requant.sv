@@ -1,4 +1,7 @@
-// Requantizer: ReLU, shift and saturation to 0..127 of a finished slot group
+// Requantizer of a finished slot group. Each of the 16 sums goes through ReLU,
+// a right shift that rounds half up, and saturation to 0..127. We add the
+// round bit in front of the low and saturate registers, so the result path
+// after them is the same mux as before.
 module cva_tile_requant
   import cva_pkg::*;
 (
@@ -65,11 +68,19 @@ module cva_tile_requant
     for (int v = 0; v < VALUES; v++) begin
       logic [ACC_W-1:0] value;
       logic [6:0]       shifted;
+      logic [23:0]      halves;
+      logic             round;
       value = accumulators[ACC_W*v +: ACC_W];
       shifted = 7'(value[22:0] >> shift);
+
+      // Round bit is bit shift-1 of the sum, 0 at shift 0 and from shift 24 on
+      halves = {value[22:0], 1'b0} >> shift;
+      round = halves[0];
+
+      // A shifted 127 that rounds up saturates, and its wrapped increment goes unused
       negative_next[v] = value[ACC_W-1];
-      saturate_next[v] = |(value[22:0] & saturate_mask);
-      low_next[v] = shifted;
+      saturate_next[v] = |(value[22:0] & saturate_mask) | (&shifted & round);
+      low_next[v] = shifted + 7'(round);
     end
   end
 

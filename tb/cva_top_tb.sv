@@ -15,7 +15,7 @@ module cva_top_tb;
   localparam logic [12:0] REG_SHIFT = 13'h008;
   localparam logic [12:0] REG_CTRL = 13'h00C;
   localparam logic [12:0] REG_STATUS = 13'h010;
-  localparam logic [31:0] ID_VALUE = 32'h43564131;
+  localparam logic [31:0] ID_VALUE = 32'h43564132;
   localparam logic [31:0] CONFIG_RESET = 32'h00030320;
   localparam logic [31:0] CONFIG_MASK = 32'h010703FF;
   localparam logic [31:0] SHIFT_MASK = 32'h1F1F1F1F;

@@ -40,8 +40,14 @@ def direct_acc(bases, costs, weights, r, c):
     return acc
 
 
+def rounded(value, shift):
+    """floor(value / 2^shift + 1/2), in Python's unbounded integers."""
+    half = 2 ** (shift - 1) if shift else 0
+    return (value + half) // 2 ** shift
+
+
 def direct_outputs(acc, shift):
-    return np.array([[0 if value <= 0 else min(127, int(value) >> shift) for value in row]
+    return np.array([[0 if value <= 0 else min(127, rounded(int(value), shift)) for value in row]
                      for row in acc])
 
 
@@ -190,10 +196,10 @@ class PassFunction(unittest.TestCase):
     def test_requantizer(self):
         acc = np.array([-5, 0, 1, 127, 128, 254, 255, 253, 1 << 22])
         self.assertEqual(model.requantize(acc, 0).tolist(), [0, 0, 1, 127, 127, 127, 127, 127, 127])
-        self.assertEqual(model.requantize(acc, 1).tolist(), [0, 0, 0, 63, 64, 127, 127, 126, 127])
+        self.assertEqual(model.requantize(acc, 1).tolist(), [0, 0, 1, 64, 64, 127, 127, 127, 127])
         self.assertEqual(model.requantize(acc, 31).tolist(), [0] * 9)
 
-        # centre tap 127 * 127 = 16129, which is 126 after a shift of 7 and saturates at 6
+        # centre tap 127 * 127 = 16129, which is 126.01 after a shift of 7 and saturates at 6
         weights = empty_layer()
         weights[1, 1, 1, 1, 2] = 127
         bases = np.zeros((1, 1), dtype=np.uint8)
@@ -227,6 +233,79 @@ class PassFunction(unittest.TestCase):
             for column in range(3):
                 self.assertTrue(np.array_equal(acc[row, column],
                                                direct_acc(bases, costs, weights, row, column)))
+
+
+class Rounding(unittest.TestCase):
+
+    def requantize(self, acc, shift):
+        return model.requantize(np.array(acc, dtype=np.int64), shift).tolist()
+
+    def test_shift_zero_keeps_the_sum(self):
+        self.assertEqual(self.requantize([1, 2, 63, 126, 127, 128, 300], 0),
+                         [1, 2, 63, 126, 127, 127, 127])
+
+    def test_shift_one(self):
+        # odd sums sit on a half and round up, even ones are exact
+        self.assertEqual(self.requantize([1, 2, 3, 4, 5, 251, 252, 253], 1),
+                         [1, 1, 2, 2, 3, 126, 126, 127])
+
+        # 255 is 127.5, a shifted 127 with the round bit set, and saturates
+        self.assertEqual(self.requantize([254, 255, 256], 1), [127, 127, 127])
+
+    def test_half_and_below(self):
+        # shift 4: 5 x 16 + 8 = 88 is 5.5, 87 is 5.44
+        self.assertEqual(self.requantize([87, 88, 95, 96], 4), [5, 6, 6, 6])
+
+        # shift 9: 126 x 512 + 256 = 64768 is 126.5
+        self.assertEqual(self.requantize([64767, 64768], 9), [126, 127])
+
+    def test_saturation_boundary(self):
+        # shift 4: 128 x 16 - 8 = 2040 is 127.5 and gives 128 before saturation
+        self.assertEqual(self.requantize([2039, 2040, 2047, 2048], 4), [127, 127, 127, 127])
+
+        # shift 6: 8095 is 126.48, 8096 is 126.5, 8159 is 127.48 and 8160 is 127.5
+        self.assertEqual(self.requantize([8095, 8096, 8159, 8160], 6), [126, 127, 127, 127])
+
+    def test_zero_and_negative(self):
+        for shift in (0, 1, 9, 23, 24, 31):
+            self.assertEqual(self.requantize([0, -1, -2, model.ACC_MIN], shift), [0, 0, 0, 0])
+
+    def test_large_shifts(self):
+        # 2^21 is a half at shift 22, and 2^22 at shift 23. Both exceed any sum a
+        # pass can reach (27 x 4 x 128 x 128 = 1769472).
+        self.assertEqual(self.requantize([1769472, (1 << 21) - 1, 1 << 21], 22), [0, 0, 1])
+        self.assertEqual(self.requantize([(1 << 22) - 1, 1 << 22, model.ACC_MAX], 23), [0, 1, 1])
+
+        # from shift 24 on the largest 24-bit sum is under a half
+        for shift in (24, 25, 30, 31):
+            self.assertEqual(self.requantize([1, 1769472, model.ACC_MAX], shift), [0, 0, 0])
+
+    def test_half_at_shift_21(self):
+        # 2^20 is the half at shift 21, the highest shift at which a pass's
+        # largest sum (1769472) still reaches a half, so 1 is the top output there
+        self.assertEqual(self.requantize([(1 << 20) - 1, 1 << 20, 1769472], 21), [0, 1, 1])
+        self.assertEqual(self.requantize([(1 << 20) - 1, 1 << 20], 22), [0, 0])
+
+    def test_no_overflow_at_shift_31(self):
+        # 3 x 2^30 is 1.5 at shift 31, beyond 24 bits, and must not wrap
+        self.assertEqual(self.requantize([3 << 30, (3 << 30) - 1, 1 << 30, (1 << 30) - 1], 31),
+                         [2, 1, 1, 0])
+        self.assertEqual(self.requantize([1 << 40], 31), [127])
+
+    def test_round_bit_of_the_hardware(self):
+        # the tile's form: the round bit is bit shift-1 of the sum's low 23 bits,
+        # 0 at shift 0 and from shift 24 on, and is added to the shifted sum
+        rng = np.random.default_rng(21)
+        sums = rng.integers(model.ACC_MIN, model.ACC_MAX + 1, 4000).tolist()
+        sums += [0, 1, model.ACC_MAX, model.ACC_MIN, 1769472, -1769472]
+        for shift in range(32):
+            expected = []
+            for value in sums:
+                low = value & 0x7FFFFF
+                round_bit = ((low << 1) >> shift) & 1
+                total = (low >> shift) + round_bit
+                expected.append(0 if value <= 0 else min(127, total))
+            self.assertEqual(self.requantize(sums, shift), expected, f"shift {shift}")
 
 
 class SoftArgmin(unittest.TestCase):
@@ -357,6 +436,29 @@ class Vectors(unittest.TestCase):
                                              shifts[index])
                     self.assertTrue(np.array_equal(out_costs[row, column], outputs))
                     self.assertEqual(out_bases[row, column], bases[row, column + 1])
+
+    def test_tile_half_at_shift_21(self):
+        # from the files alone: a tile pass at shift 21 whose checked sums are
+        # exactly 2^20 and 2^20 - 1 at least four times each, giving 1 and 0
+        half = 1 << 20
+        met = [0, 0]
+        for case in sorted(CASES_DIR.glob("tile_*")):
+            config = [int(line, 16) for line in (case / "config.hex").read_text().splitlines()[1:]]
+            rows, shifts = config[0], config[3:]
+            for index, shift in enumerate(shifts):
+                if shift != 21:
+                    continue
+                kernel = [int(line, 16) for line in
+                          (case / f"kernel_pass{index}.hex").read_text().splitlines()[1:]]
+                bases, costs = model.split_cost_bytes(
+                    read_hex(case / f"in_pass{index}.hex", 33).reshape(rows, 322, 33))
+                acc = model.accumulate(bases, costs, model.unpack_layer(kernel))[:, 1:-1]
+                _, outputs = model.split_cost_bytes(
+                    read_hex(case / f"out_pass{index}.hex", 33).reshape(rows, 320, 33))
+                for position, value in enumerate((half, half - 1)):
+                    met[position] += int(np.sum(acc == value))
+                    self.assertTrue(np.all(outputs[acc == value] == 1 - position), case.name)
+        self.assertGreaterEqual(min(met), 4, f"2^20 and 2^20 - 1 met {met} times")
 
     def test_files_match_the_model(self):
         result = subprocess.run([sys.executable, str(MODEL_DIR / "gen_cases.py"), "--check"],
