@@ -1,8 +1,8 @@
 Releases
 ========
 
-A release is named by the commit that it was built from. It is rebuilt by
-cloning the repository, checking out that commit and running
+A release is named by the commit that it was built from. It was signed off
+by cloning the repository, checking out that commit and running
 ``make signoff SIGNOFF_ARGS=--release`` with an empty build folder; the
 release record gives the figures of the run that signed it off.
 
@@ -45,3 +45,35 @@ from the 1.3 copy on 1.2's unchanged tile, and cva_top_revision.toml. Release
 signoff-1.1``) were not run again. Release 1.3 replaces release 1.2 for every
 later use.
 
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its own commit with ``make release-1.3`` (or
+``make rebuild-release RELEASE=1.3``, and likewise for 1.0 to 1.2). The target
+checks the commit out as a git worktree under build/releases/1.3, with an
+empty build folder of its own, and runs that commit's own make targets there:
+
+======= ========================= ============================================
+Release Targets                   Sums checked afterwards
+======= ========================= ============================================
+1.0     ``route views``           none committed
+1.1     ``route views``           runs/release-1.1.sha256 (DEF, database)
+1.2     ``round round-base``      runs/release-1.2.sha256 (DEF, database)
+1.3     ``revision round-base``   runs/release-1.3.sha256 (DEF, database, GDS)
+======= ========================= ============================================
+
+For release 1.3 this is what its ``make revision`` did: release 1.1's
+layouts, release 1.2's ECO, 1.2's final layouts checked against the sums in
+its commit, the metal stage of the top and the GDS of both levels. A sum that
+differs fails make. The GDS merge of releases 1.0 to 1.2 wrote time stamps,
+so their GDS files have no sums.
+
+A rebuild runs no ``signoff lock``. The lock now holds release 2.0's benches,
+among them the top bench that expects ID 0x43564132, so it judges the current
+root and not an earlier commit. For the same reason a rebuild does not run
+the release's own ``make signoff``, which ends with the lock.
+
+Release 1.3's final layouts are the start of release 2.0's drop-in check, so
+``make signoff`` rebuilds them first and signs off only once they equal their
+sums. CI does not rebuild any earlier release.
