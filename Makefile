@@ -15,8 +15,7 @@ all: synth-tile synth-top check-cells
 -include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
-# Release 1.3's rules build on release 1.2's, so they come last
--include $(filter-out mk/revision.mk,$(wildcard mk/*.mk)) $(wildcard mk/revision.mk)
+-include $(wildcard mk/*.mk)
 
 # Cell list
 cells:

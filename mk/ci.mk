@@ -1,8 +1,9 @@
-# Continuous integration: the bench at each level, the flow at full size
-# through routing, the floorplan and netlist checks, the early sign-off of
-# each placed level, the routed levels held to slack and router markers, and
-# the last netlist of each level proved equal to the RTL. The ECO releases add
-# their copies' benches, their stages through routing and their proofs.
+# Continuous integration: the benches, coverage and mutants at each level,
+# the flow at full size through routing, the floorplan and netlist checks,
+# the early sign-off of each placed level, the routed levels held to slack and
+# router markers, the last netlist of each level proved equal to the RTL, and
+# the mutant proofs. Rebuilds of earlier releases (mk/releases.mk) are left to
+# the release run and their own targets.
 
 SIGNOFF ?= signoff
 CI_SIGNOFF := $(BUILD)/signoff
@@ -10,8 +11,8 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-early ci-route
 
-ci: check-tools ci-bench route views check-floorplan ci-route ci-early ci-checks eq-route-tile eq-route-top ci-round \
-  ci-revision mutant-proofs
+ci: check-tools ci-bench route views check-floorplan ci-route ci-early ci-checks eq-route-tile eq-route-top \
+  mutant-proofs
 
 # The netlist checks read the last stage that the flow wrote, so under make -j
 # they wait for the routed levels.

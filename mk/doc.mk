@@ -13,3 +13,11 @@ doc/images/%.png: $(BUILD)/%/9_eco.def flow/common/image.tcl
 	  openroad -no_init -exit flow/common/image.tcl > $(BUILD)/$*/doc_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/doc_image.log; exit 1; }
 
+
+# Spare tables for the integration notes, from each level's final DEF
+.PHONY: spare-tables
+spare-tables: $(BUILD)/cva_tile/9_eco.def $(BUILD)/cva_top/9_eco.def $(LAYOUT_LEFS_cva_top) scripts/spare_table.py
+	$(PYTHON) scripts/spare_table.py $(addprefix --lef ,$(KIT_LEFS)) --title cva_tile $(BUILD)/cva_tile/9_eco.def
+	@echo
+	$(PYTHON) scripts/spare_table.py $(addprefix --lef ,$(KIT_LEFS) $(LAYOUT_LEFS_cva_top)) --title cva_top \
+	  $(BUILD)/cva_top/9_eco.def

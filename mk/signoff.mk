@@ -1,30 +1,30 @@
-# Sign-off from a clean build. Release 1.3 (make signoff) rebuilds release
-# 1.1's layouts and release 1.2's ECO, applies the metal ECO at the top and
-# signs off from the 1.3 copy (mk/revision.mk). Release 1.2's sign-off is make
-# signoff-1.2, from its own copy (mk/round.mk). Release 1.1's own
-# sign-off (make signoff-1.1) runs the whole sign-off of the tile and then of
-# the top, which reads the tile's verdict and power from the tile's run, and
-# our own checks. A level that fails does not stop the next one; the target
-# fails at the end. The cell list, SLVT share and hold buffers are held on
-# the final netlists.
+# Release 2.0's sign-off from a clean build (make signoff; SIGNOFF_ARGS=--release
+# adds the release bars). Release 1.3's layouts are rebuilt from its own
+# commit and held to their sums first (mk/releases.mk), because the tile's and
+# the top's drop-in checks compare against them. Then the whole sign-off of
+# the tile and of the top, which reads the tile's verdict and power from the
+# tile's run, our own checks on the final netlists, and the lock. A level that
+# fails does not stop the next one; the target fails at the end. The cell
+# list, SLVT share and hold buffers are held on the final netlists.
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 SIGNOFF_ARGS ?=
+DROP_IN_RELEASE := 1.3
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top drop-in-start
 
-signoff: signoff-revision
-signoff-1.2: signoff-round
+drop-in-start: $(RELEASES_DIR)/$(DROP_IN_RELEASE).checked
 
-signoff-1.1: signoff-tile signoff-top
+signoff: signoff-tile signoff-top
 	-$(MAKE) checks check-floorplan || echo "own checks" >> $(SIGNOFF_FAILED)
 	-$(MAKE) check-cells CHECK_NETLIST_cva_tile=$(BUILD)/cva_tile/views/cva_tile.v \
 	  CHECK_NETLIST_cva_top=$(BUILD)/cva_top/views/cva_top.v || echo "cell list of the final netlists" >> $(SIGNOFF_FAILED)
 	-$(PYTHON) scripts/check_route.py $(BUILD)/cva_tile/reports/9_eco.rpt --level cva_tile || echo "cva_tile route" >> $(SIGNOFF_FAILED)
 	-$(PYTHON) scripts/check_route.py $(BUILD)/cva_top/reports/9_eco.rpt --level cva_top || echo "cva_top route" >> $(SIGNOFF_FAILED)
+	-$(SIGNOFF) lock || echo "lock" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
-signoff-tile: route-tile views-tile
+signoff-tile: drop-in-start route-tile views-tile
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/cva_tile.toml -j 8 $(SIGNOFF_ARGS) || echo "cva_tile sign-off" >> $(SIGNOFF_FAILED)

@@ -1,189 +1,0 @@
-# Reacher-CVA top, release 1.3: release 1.2's routed top with ID reading CVA2,
-# a metal-only change. Run from the root of the 1.3 copy (make signoff).
-include = ["signoff/cva_top.limits.toml", "signoff/cva_top.bumps.toml"]
-design = "designs/cva_top.json"
-
-# Kernel store macros at the top, row-buffer and kernel macros in the tiles
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-# Modes, each with its own constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/cva_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cva_top.shift.sdc"]
-
-# Scan chain ends: timed in func at the core clock with 0.1 ns at the port,
-# and with the tester's 40% of the period in shift
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Functional ports keep their functional budgets in shift
-[[timing.port]]
-name = ["cost_*", "out_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.255]
-output_ns = [0.0, 0.275]
-
-[[timing.port]]
-name = ["ahb_*", "hresetn"]
-modes = ["shift"]
-input_ns = [0.0, 1.4]
-output_ns = [0.0, 1.4]
-
-# The tile, hardened at its own level and placed four times
-[[macro]]
-name = "cva_tile"
-lef = "$tile_views/cva_tile.lef"
-gds = "$tile_views/cva_tile.gds"
-lib = { slow = "$tile_views/cva_tile_slow.lib", typical = "$tile_views/cva_tile_typical.lib", fast = "$tile_views/cva_tile_fast.lib" }
-report = "build/signoff/cva_tile_round/report.json"
-
-# Power at the workload: four tiles, the kernel store and the spine
-[[goal]]
-figure = "power_mw"
-max = 270
-
-# The metal stage in the copy's build folder, with release 1.2's tile views
-[vars]
-tile_views = "build/cva_tile/views"
-synth = "build/synth/cva_top/cva_top.v"
-layout = "build/cva_top/13_revision.def"
-gds = "build/cva_top/views/cva_top.gds"
-
-[files]
-synth = "$synth"
-def = "$layout"
-gds = "$gds"
-
-# Scan is added by the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flops for scan flops, stitches the chains, opens the inferred clock gates and gates each scan output with scan_en"
-
-# Crossings between clk and hclk, and the asynchronous core reset
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.cmd_req", "u_core_link.cmd_ack", "u_core_link.reset_status", "u_frame_control.held_set", "u_frame_control.busy"]
-reason = "the command handshake's request and acknowledge, and the core's reset state, busy flag and held kernel set, each through two flops of cva_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.first_stage"]
-reason = "rst_n is asynchronous at its port and synchronized by two flops before it resets the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.cmd_word", "u_ahb_slave.cmd_address", "u_ahb_slave.cmd_kernel"]
-reason = "command data held in the fabric, without reset, from before the request rises until the acknowledge falls; the core reads it only while its synchronized request is high"
-
-# The slave tells transfers from IDLE and BUSY by htrans[1] alone
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY alike, so only htrans[1] is read"
-
-# Merged valid stages of the soft-argmin pipeline
-[[retimed]]
-registers = ["u_output.u_softargmin.*"]
-reason = "synthesis merges the soft-argmin's valid stages, which are equal from reset on, into s4_valid; the equivalence checker proves the synthesized netlist equal to the RTL"
-
-# Planted faults, each undoing the fix of one serious design review finding
-[[fault]]
-patch = "tests/faults/first_pass_unloaded.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/fabric_reset_synchronized.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/pending_access_kept.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/port_open_after_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/armed_before_reset_status.patch"
-fails = "bench"
-
-# The identifier's revision, planted wrong both ways
-[[fault]]
-patch = "eco/revision/faults/id_keeps_bit0.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/revision/faults/id_misses_bit1.patch"
-fails = "bench"
-
-# A planted fault in the tile's rounding, caught at the top too
-[[fault]]
-patch = "eco/round/faults/round_bit_from_s.patch"
-fails = "bench"
-
-# The kernel store's surviving mutant (100) changes no output: an invariant
-# of the design, proved by induction with pass_end_taken cut (tests/mutants),
-# and the proof fails on a fault planted against it
-[[fault]]
-patch = "tests/mutants/faults/arm_ignores_broadcast.patch"
-command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/read_layer_follows.sv 8 pass_end_taken tiles_busy start cmd_word"
-says = "not proved: read_layer_follows fails"
-
-# Mutant 28 of the top changes no port in any cycle: proved against a copy of
-# the mutant's west fork and east stage, resting on the tiles taking every
-# pixel inside a row (proved) and on a pass opening only with the pixel bus
-# empty (assumed). Mutant 100's assumption that no pass end is taken within
-# 64 cycles of a tile start is proved too, resting on the tiles' count of
-# results. Each proof fails on a fault planted against it (tests/mutants).
-[[fault]]
-patch = "tests/mutants/faults/row_opened_early.patch"
-command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/row_ready_held.sv 8 credit_available gather_blocked window_ready base_idle drained"
-says = "not proved: the induction step of row_ready_held fails"
-
-[[fault]]
-patch = "tests/mutants/faults/fork_waits_both.patch"
-command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/west_onward_stuck.sv 8 pix_ready pass_open frame_rows"
-says = "not proved: the induction step of west_onward_stuck fails"
-
-[[fault]]
-patch = "tests/mutants/faults/results_pushed_twice.patch"
-command = "tests/mutants/prove_invariant.sh cva_tile tests/mutants/pass_results_counted.sv 8 gather_blocked window_ready base_idle"
-says = "not proved: the induction step of pass_results_counted fails"
-
-[[fault]]
-patch = "tests/mutants/faults/pass_end_held.patch"
-command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/pass_end_late.sv 8 res_valid res_data tile_ctl_busy start cmd_word u_output.result_valid u_output.result_tag"
-says = "not proved: the induction step of pass_end_late fails"
-
-# Release 1.2's routed top is the start. Only wiring on M1 to M4 and the vias
-# between them changes. The spares that the change wires in (spare_g19_inv0,
-# spare_g19_and24, spare_g19_or25) keep their masters and places, and no gate
-# is left without load, so nothing is listed under except: the check refuses
-# names that match no change.
-[frozen]
-start = "build/cva_top/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ID reads CVA2: in an ID read three spares of group 19 clear bit 0 and set bit 1 of the read data register's next value, a change of wiring on M1 to M4 alone"

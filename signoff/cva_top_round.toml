@@ -1,150 +1,0 @@
-# Reacher-CVA top, release 1.2: release 1.1's routed top with spare cells,
-# reading the ECO tile. Run from the root of the patched copy (make signoff-round).
-include = ["signoff/cva_top.limits.toml", "signoff/cva_top.bumps.toml"]
-design = "designs/cva_top.json"
-
-# Kernel store macros at the top, row-buffer and kernel macros in the tiles
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-# Modes, each with its own constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/cva_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cva_top.shift.sdc"]
-
-# Scan chain ends: timed in func at the core clock with 0.1 ns at the port,
-# and with the tester's 40% of the period in shift
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Functional ports keep their functional budgets in shift
-[[timing.port]]
-name = ["cost_*", "out_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.255]
-output_ns = [0.0, 0.275]
-
-[[timing.port]]
-name = ["ahb_*", "hresetn"]
-modes = ["shift"]
-input_ns = [0.0, 1.4]
-output_ns = [0.0, 1.4]
-
-# The tile, hardened at its own level and placed four times
-[[macro]]
-name = "cva_tile"
-lef = "$tile_views/cva_tile.lef"
-gds = "$tile_views/cva_tile.gds"
-lib = { slow = "$tile_views/cva_tile_slow.lib", typical = "$tile_views/cva_tile_typical.lib", fast = "$tile_views/cva_tile_fast.lib" }
-report = "build/signoff/cva_tile_round/report.json"
-
-# Power at the workload: four tiles, the kernel store and the spine
-[[goal]]
-figure = "power_mw"
-max = 270
-
-# The ECO's final stage in the copy's build folder, with the ECO tile's views
-[vars]
-tile_views = "build/cva_tile/views"
-synth = "build/synth/cva_top/cva_top.v"
-layout = "build/cva_top/12_eco.def"
-gds = "build/cva_top/views/cva_top.gds"
-
-[files]
-synth = "$synth"
-def = "$layout"
-gds = "$gds"
-
-# Scan is added by the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flops for scan flops, stitches the chains, opens the inferred clock gates and gates each scan output with scan_en"
-
-# Crossings between clk and hclk, and the asynchronous core reset
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.cmd_req", "u_core_link.cmd_ack", "u_core_link.reset_status", "u_frame_control.held_set", "u_frame_control.busy"]
-reason = "the command handshake's request and acknowledge, and the core's reset state, busy flag and held kernel set, each through two flops of cva_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.first_stage"]
-reason = "rst_n is asynchronous at its port and synchronized by two flops before it resets the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.cmd_word", "u_ahb_slave.cmd_address", "u_ahb_slave.cmd_kernel"]
-reason = "command data held in the fabric, without reset, from before the request rises until the acknowledge falls; the core reads it only while its synchronized request is high"
-
-# The slave tells transfers from IDLE and BUSY by htrans[1] alone
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY alike, so only htrans[1] is read"
-
-# Merged valid stages of the soft-argmin pipeline
-[[retimed]]
-registers = ["u_output.u_softargmin.*"]
-reason = "synthesis merges the soft-argmin's valid stages, which are equal from reset on, into s4_valid; the equivalence checker proves the synthesized netlist equal to the RTL"
-
-# Planted faults, each undoing the fix of one serious design review finding
-[[fault]]
-patch = "tests/faults/first_pass_unloaded.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/fabric_reset_synchronized.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/pending_access_kept.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/port_open_after_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/armed_before_reset_status.patch"
-fails = "bench"
-
-# A planted fault in the tile's rounding, caught at the top too
-[[fault]]
-patch = "eco/round/faults/round_bit_from_s.patch"
-fails = "bench"
-
-# The kernel store's surviving mutant changes no output: an invariant of the
-# design, proved by induction under one stated assumption (tests/mutants),
-# and the proof fails on a fault planted against it
-[[fault]]
-patch = "tests/mutants/faults/arm_ignores_broadcast.patch"
-command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/read_layer_follows.sv 8 pass_end_taken tiles_busy start cmd_word"
-says = "not proved: read_layer_follows fails"
-
-# Release 1.1's routed top is the start. Only spare cells are added.
-[frozen]
-start = "build/cva_top/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "netlist"]
-except = ["spare_*"]
-reason = "the top's RTL is unchanged and its layout gains only spare cells, which are tied off and connected to nothing of the function"
