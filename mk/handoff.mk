@@ -1,4 +1,4 @@
-# Hand-off set of release 1.1 (make handoff-1.1) with its manifest: views, constraints of each
+# Hand-off set of release 2.0 (make handoff) with its manifest: views, constraints of each
 # mode and the cell list
 
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -6,6 +6,10 @@ HANDOFF_RUN ?= $(BUILD)
 HANDOFF_LEVELS := cva_tile cva_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+
+# Core clock of the grade, in the constraints' unit (ps). The hand-off fails
+# if a level's functional constraints give clk any other period.
+HANDOFF_CLOCKS := clk=625
 
 # NAME=SOURCE for every file of a level
 # The kit has a single set of extraction rules, so each corner's SPEF is a copy
@@ -17,11 +21,12 @@ handoff_files = $(1)/$(1).gds=$(BUILD)/$(1)/views/$(1).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/views/$(1).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 
-.PHONY: handoff-1.1
+.PHONY: handoff
 
-handoff-1.1: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) scripts/handoff.py
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) scripts/handoff.py
 	$(PYTHON) scripts/cell_list.py --check
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" $(addprefix --clock ,$(HANDOFF_CLOCKS)) \
+	  --note "release 2.0, the 1.6 GHz grade: timing views at a core clock of 625 ps, a drop-in for release 1.3" \
 	  --note "the slow, typical and fast SPEF of a level are one extraction with the kit's only rules (rcx_patterns.rules)" \
 	  --note "cva_top's SPEF holds the top's own nets; each tile copy takes cva_tile's SPEF under its instance" \
 	  --note "the SRAM macros have typical timing only and no layout, so the GDS leaves them as empty cells" \

@@ -4,6 +4,7 @@
 import argparse
 import datetime
 import hashlib
+import re
 import shutil
 import subprocess
 import sys
@@ -46,6 +47,18 @@ def check_view(source, name, level):
             raise HandoffError(f"{name}: {source} has no '{word}'")
     if suffix == ".txt" and not [line for line in text.splitlines() if line and not line.startswith("#")]:
         raise HandoffError(f"{name}: {source} lists nothing")
+
+
+def check_clocks(source, name, clocks):
+    """Reject a functional SDC whose clocks are not at the periods of the release."""
+    text = source.read_text(errors="replace")
+    for clock, period in clocks.items():
+        found = re.findall(rf"^\s*create_clock\s+-name\s+{re.escape(clock)}\s+-period\s+(\S+)", text, re.MULTILINE)
+        if not found:
+            raise HandoffError(f"{name}: {source} creates no clock {clock}")
+        for value in found:
+            if abs(float(value) - period) > 1e-6:
+                raise HandoffError(f"{name}: {source} clocks {clock} at {value}, not {period:g}")
 
 
 def git(*args):
@@ -95,6 +108,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="hand-off folder, replaced as a whole")
     parser.add_argument("--run", required=True, help="name of the run that made the views")
     parser.add_argument("--note", action="append", default=[], help="line for the manifest")
+    parser.add_argument("--clock", action="append", default=[], metavar="NAME=PERIOD",
+                        help="period that every functional SDC of the set gives the clock, in its own unit")
     parser.add_argument("files", nargs="+", metavar="NAME=SOURCE",
                         help="file of the set, as its path in the folder and the file it is copied from")
     args = parser.parse_args()
@@ -107,6 +122,15 @@ def main():
             return 1
         entries.append((name, Path(source)))
 
+    clocks = {}
+    for pair in args.clock:
+        clock, _, period = pair.partition("=")
+        try:
+            clocks[clock] = float(period)
+        except ValueError:
+            print(f"handoff: '{pair}' is not NAME=PERIOD")
+            return 1
+
     # The old set goes first, so that a failed run leaves none, and the new one
     # is built beside it and renamed only once it is whole.
     staging = args.out.with_name(args.out.name + ".partial")
@@ -115,6 +139,8 @@ def main():
     try:
         for name, source in entries:
             check_view(source, name, Path(name).parts[0])
+            if name.endswith(".func.sdc"):
+                check_clocks(source, name, clocks)
         for name, source in entries:
             target = staging / name
             target.parent.mkdir(parents=True, exist_ok=True)
