@@ -31,9 +31,9 @@ SCAN_CLOCKS_cva_tile := clk
 SCAN_CLOCKS_cva_top := clk hclk
 
 # Reset: real periods in ns, resets active low, idle inputs
-RESET_ARGS_cva_tile := --clock clk:0.69 --reset rst_n:clk \
+RESET_ARGS_cva_tile := --clock clk:0.625 --reset rst_n:clk \
   --control pix_ready --control ctl_busy --control res_valid --control scan_out --data res_data
-RESET_ARGS_cva_top := --clock clk:0.69 --clock hclk:2.857 --reset rst_n:clk --reset hresetn:hclk \
+RESET_ARGS_cva_top := --clock clk:0.625 --clock hclk:2.857 --reset rst_n:clk --reset hresetn:hclk \
   --set ahb_hready=1 --control cost_ready --control out_valid --control ahb_hreadyout \
   --control ahb_hresp --control scan_out --data out_data --data ahb_hrdata
 
