@@ -1,4 +1,4 @@
-# Reacher-CVA top: four tiles around the spine
+# Reacher-CVA top, four tiles around the spine: release 2.0, the 1.6 GHz grade
 include = ["signoff/cva_top.limits.toml", "signoff/cva_top.bumps.toml"]
 design = "designs/cva_top.json"
 
@@ -11,7 +11,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# Modes, each with its own constraints
+# Modes, each with its own constraints, which the layout reads too
 [[mode]]
 name = "func"
 sdc = ["constraints/cva_top.func.sdc"]
@@ -20,7 +20,8 @@ sdc = ["constraints/cva_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cva_top.shift.sdc"]
 
-# Scan chain ends: held still in func, the tester's 40% of the period in shift
+# Scan chain ends: timed in func at the core clock with 0.1 ns at the port,
+# and with the tester's 40% of the period in shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
@@ -52,11 +53,19 @@ name = "cva_tile"
 lef = "$tile_views/cva_tile.lef"
 gds = "$tile_views/cva_tile.gds"
 lib = { slow = "$tile_views/cva_tile_slow.lib", typical = "$tile_views/cva_tile_typical.lib", fast = "$tile_views/cva_tile_fast.lib" }
+report = "build/signoff/cva_tile/report.json"
 
-# Power at the workload: four tiles, the kernel store and the spine
+# Core clock of the grade, 1.6 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
+# Power at the workload at 1.6 GHz: four tiles, the kernel store and the
+# spine. Release 1.1's goal at the same energy a pixel: its Liberty part of
+# 125.6 mW scaled by 1.6/1.45, on top of the fixed 144.4 mW of the SRAMs.
 [[goal]]
 figure = "power_mw"
-max = 270
+max = 283.0
 
 # Layout under judgement: the live build by default, or a saved copy by -D
 [vars]
@@ -64,6 +73,7 @@ tile_views = "build/cva_tile/views"
 synth = "build/synth/cva_top/cva_top.v"
 layout = "build/cva_top/9_eco.def"
 gds = "build/cva_top/views/cva_top.gds"
+drop_in = "build/releases/1.3/build/revision/build"
 
 [files]
 synth = "$synth"
@@ -125,3 +135,53 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/armed_before_reset_status.patch"
 fails = "bench"
+
+# The identifier, planted wrong both ways
+[[fault]]
+patch = "tests/faults/id_keeps_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_misses_bit1.patch"
+fails = "bench"
+
+# A planted fault in the tile's rounding, caught at the top too
+[[fault]]
+patch = "tests/faults/round_bit_from_s.patch"
+fails = "bench"
+
+# The kernel store's surviving mutant (100) changes no output: an invariant
+# of the design, proved by induction with pass_end_taken cut (tests/mutants),
+# and the proof fails on a fault planted against it
+[[fault]]
+patch = "tests/mutants/faults/arm_ignores_broadcast.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/read_layer_follows.sv 8 pass_end_taken tiles_busy start cmd_word"
+says = "not proved: read_layer_follows fails"
+
+# Mutant 28 of the top changes no port in any cycle: proved against a copy of
+# the mutant's west fork and east stage, resting on the tiles taking every
+# pixel inside a row and on a pass opening only with the pixel bus empty.
+# Mutant 100's assumption that no pass end is taken within 64 cycles of a
+# tile start rests on the tiles' count of results. The tile's claims are in
+# cva_tile.toml; each proof fails on a fault planted against it.
+[[fault]]
+patch = "tests/mutants/faults/fork_waits_both.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/west_onward_stuck.sv 8 pix_ready pass_open frame_rows"
+says = "not proved: the induction step of west_onward_stuck fails"
+
+[[fault]]
+patch = "tests/mutants/faults/pass_end_held.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/pass_end_late.sv 8 res_valid res_data tile_ctl_busy start cmd_word u_output.result_valid u_output.result_tag"
+says = "not proved: the induction step of pass_end_late fails"
+
+[[fault]]
+patch = "tests/mutants/faults/port_closes_late.patch"
+command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/pass_opens_empty.sv 8 pix_ready tile_ctl_busy res_valid res_ready pass_end_taken start cmd_word broadcast_busy"
+says = "not proved: the induction step of pass_opens_empty fails"
+
+# Drop-in for release 1.3. Its top is the metal stage of 1.3, which make
+# signoff rebuilds from 065734e and holds to runs/release-1.3.sha256 first.
+[frozen]
+start = "$drop_in/cva_top/13_revision.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out anew on all layers and keeps release 1.3's ports, pin shapes, pin order and outline, so that it drops into the same socket"
