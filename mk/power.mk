@@ -64,7 +64,7 @@ $(BUILD)/%/power/$(1)/activity.saif: $(BUILD)/%/power/$(1)/netlist.v scripts/pow
 	  $$(addprefix --netlist ,$$(POWER_BLOCK_NETLISTS_$$*)) $$(addprefix --model ,$(SIM_MODELS)) \
 	  --bench $$*_tb $$(addprefix --bench-file ,$$(POWER_BENCH_FILES_$$*)) --out $$(@D)
 	$$(call power_sim_build,$$(@D))
-	$$(call power_sim_run,$$(@D),+test=$$(POWER_TEST_$$*) +period_ns=0.68966,$$(@D)/run.log.tmp)
+	$$(call power_sim_run,$$(@D),+test=$$(POWER_TEST_$$*) +period_ns=0.625,$$(@D)/run.log.tmp)
 	mv $$(@D)/activity.saif $$(@D)/activity.saif.tmp && mv $$(@D)/run.log.tmp $$(@D)/run.log && mv $$(@D)/activity.saif.tmp $$@
 
 $(BUILD)/%/power/$(1)/activity.tcl: $(BUILD)/%/power/$(1)/activity.saif $(BUILD)/%/power/$(1)/netlist.v scripts/power_sim.py
