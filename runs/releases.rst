@@ -69,6 +69,29 @@ its commit, the metal stage of the top and the GDS of both levels. A sum that
 differs fails make. The GDS merge of releases 1.0 to 1.2 wrote time stamps,
 so their GDS files have no sums.
 
+The sums of release 1.3 were taken from the build of run release-1.3. Run
+rebuild-1.3 (``make release-1.3`` in a working tree of the main branch, at
+nice 10 beside other work, 24 minutes) reproduced all six byte for byte:
+
+================================================ ======
+File in build/releases/1.3/build                 Sum
+================================================ ======
+revision/build/cva_tile/12_eco.def               OK
+revision/build/cva_tile/12_eco.odb               OK
+revision/build/cva_tile/views/cva_tile.gds       OK
+revision/build/cva_top/13_revision.def           OK
+revision/build/cva_top/13_revision.odb           OK
+revision/build/cva_top/views/cva_top.gds         OK
+================================================ ======
+
+On the way, 065734e's own targets found release 1.1's routed databases equal
+to their sums and release 1.2's final layouts equal to theirs. Run again in
+the same tree with one sum of the top's DEF changed, the target failed with
+``13_revision.def: FAILED`` and make's exit status 2. In that second run
+065734e's own rules found release 1.2's GDS files out of date and redid them
+and every stage after them (9 minutes), and the other five files matched
+again.
+
 A rebuild runs no ``signoff lock``. The lock now holds release 2.0's benches,
 among them the top bench that expects ID 0x43564132, so it judges the current
 root and not an earlier commit. For the same reason a rebuild does not run
