@@ -45,7 +45,6 @@ from the 1.3 copy on 1.2's unchanged tile, and cva_top_revision.toml. Release
 signoff-1.1``) were not run again. Release 1.3 replaces release 1.2 for every
 later use.
 
-
 Rebuilding a release
 --------------------
 
@@ -93,9 +92,11 @@ and every stage after them (9 minutes), and the other five files matched
 again.
 
 A rebuild runs no ``signoff lock``. The lock now holds release 2.0's benches,
-among them the top bench that expects ID 0x43564132, so it judges the current
-root and not an earlier commit. For the same reason a rebuild does not run
-the release's own ``make signoff``, which ends with the lock.
+whose top bench expects ID 0x43564132, while the top bench at the root of
+releases 1.0 to 1.3 expects 0x43564131 (release 1.3 changed it only in its
+build copy), so the lock judges the current root and not an earlier commit.
+For the same reason a rebuild does not run the release's own ``make
+signoff``, which ends with the lock.
 
 Release 1.3's final layouts are the start of release 2.0's drop-in check, so
 ``make signoff`` rebuilds them first and signs off only once they equal their
