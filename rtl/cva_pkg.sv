@@ -33,6 +33,11 @@ package cva_pkg;
   localparam int ACC_W = 24;
   localparam int DISP_W = 12;
 
+  // Radix-4 Booth digits of a weight, each held as {negative, two, one}
+  localparam int DIGITS = 4;
+  localparam int DIGIT_W = 3;
+  localparam int CODE_W = CHANNELS * CHANNELS * DIGITS * DIGIT_W;
+
   // Scan chains
   localparam int TILE_CHAINS = 8;
   localparam int TOP_CHAINS = 12;

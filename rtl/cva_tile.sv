@@ -135,7 +135,7 @@ module cva_tile
   logic               kernel_read;
   logic [KERN_ADDR_W-1:0] kernel_read_address;
   logic               weight_load;
-  logic [LANES*128-1:0] weights;
+  logic [LANES*CODE_W-1:0] digits;
   logic [LANES*32-1:0] operands;
   logic               operand_valid;
   logic               operand_group;
@@ -310,7 +310,7 @@ module cva_tile
     .read          (kernel_read),
     .read_address  (kernel_read_address),
     .weight_load   (weight_load),
-    .weights       (weights)
+    .digits        (digits)
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -320,7 +320,7 @@ module cva_tile
       .operand_valid (operand_valid),
       .operand_first (operand_first),
       .operand       (operands[32*l +: 32]),
-      .weights       (weights[128*l +: 128]),
+      .digits        (digits[CODE_W*l +: CODE_W]),
       .accumulators  (accumulators[CHANNELS*ACC_W*l +: CHANNELS*ACC_W])
     );
   end

@@ -1,6 +1,8 @@
 // Kernel bank: the current layer's macro is read one word a token, two taps
 // ahead, into a shadow register; the next layer's macro takes the kernel
-// port's writes. The two swap at the start of a pass.
+// port's writes. The two swap at the start of a pass. The active weights are
+// held as radix-4 Booth digits, encoded from the shadow on their way in, so
+// that the lanes' products only select and add.
 module cva_tile_kernel
   import cva_pkg::*;
 (
@@ -22,8 +24,8 @@ module cva_tile_kernel
   // Token with group 0 at the read data: its tap's weights become active
   input  logic                   weight_load,
 
-  // Active weights, one copy per lane at 128l
-  output logic [LANES*128-1:0]   weights
+  // Active weights as Booth digits, one copy per lane at CODE_W*l
+  output logic [LANES*CODE_W-1:0] digits
 );
 
   logic        current;
@@ -31,6 +33,8 @@ module cva_tile_kernel
   logic        read_odd;
   logic [63:0] read_data [2];
   logic [63:0] shadow [2];
+  logic [127:0] shadow_pair;
+  logic [CODE_W-1:0] codes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,7 +65,29 @@ module cva_tile_kernel
     );
   end
 
-  // Word 2t+g of a tap lands in shadow g. The active weights are copied per
+  // Booth digits of weight k (byte k of the shadow pair). Digit j stands for
+  // -2 b[2j+1] + b[2j] + b[2j-1], with b[-1] = 0; 111 is a plain zero.
+  assign shadow_pair = {shadow[1], shadow[0]};
+
+  always_comb begin
+    for (int k = 0; k < CHANNELS * CHANNELS; k++) begin
+      logic [7:0] weight;
+      weight = shadow_pair[8*k +: 8];
+      for (int j = 0; j < DIGITS; j++) begin
+        logic high;
+        logic middle;
+        logic low;
+        high = weight[2*j+1];
+        middle = weight[2*j];
+        low = (j == 0) ? 1'b0 : weight[2*j-1];
+        codes[DIGIT_W*(DIGITS*k+j) + 0] = middle ^ low;
+        codes[DIGIT_W*(DIGITS*k+j) + 1] = (high & ~middle & ~low) | (~high & middle & low);
+        codes[DIGIT_W*(DIGITS*k+j) + 2] = high & ~(middle & low);
+      end
+    end
+  end
+
+  // Word 2t+g of a tap lands in shadow g. The active digits are copied per
   // lane so that each copy drives only its own lane's multipliers.
   always_ff @(posedge clk) begin
     if (read_returning) begin
@@ -69,7 +95,7 @@ module cva_tile_kernel
     end
     if (weight_load) begin
       for (int l = 0; l < LANES; l++) begin
-        weights[128*l +: 128] <= {shadow[1], shadow[0]};
+        digits[CODE_W*l +: CODE_W] <= codes;
       end
     end
   end

@@ -1,5 +1,7 @@
 // MAC lane: 16 registered products of one tap, then the four products of
 // each output channel added into the accumulator of the token's slot group.
+// The weights arrive as Booth digits, so a product is the sum of four
+// selected and negated multiples of the operand byte.
 module cva_tile_lane
   import cva_pkg::*;
 (
@@ -9,7 +11,7 @@ module cva_tile_lane
   input  logic               operand_valid,
   input  logic               operand_first,
   input  logic [31:0]        operand,
-  input  logic [127:0]       weights,
+  input  logic [CODE_W-1:0]  digits,
 
   // Accumulators last written, channel o at 24o
   output logic [CHANNELS*ACC_W-1:0] accumulators
@@ -18,16 +20,35 @@ module cva_tile_lane
   logic               product_valid;
   logic               product_first;
   logic signed [15:0] product [CHANNELS*CHANNELS];
+  logic [15:0]        product_next [CHANNELS*CHANNELS];
   logic [ACC_W-1:0]   front [CHANNELS];
   logic [ACC_W-1:0]   back [CHANNELS];
   logic [ACC_W-1:0]   sum [CHANNELS];
 
-  // Products: weight W[o][i] is byte i of the 32-bit field o
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < CHANNELS; o++) begin
-      for (int i = 0; i < CHANNELS; i++) begin
-        product[CHANNELS*o+i] <= $signed(operand[8*i +: 8]) * $signed(weights[32*o+8*i +: 8]);
+  // Products: weight W[o][i] is weight k = 4o+i, and multiplies operand byte i.
+  // A negative digit adds the inverted multiple and a one at its own weight.
+  always_comb begin
+    for (int k = 0; k < CHANNELS * CHANNELS; k++) begin
+      logic [7:0]  value;
+      logic [15:0] total;
+      value = operand[8*(k%CHANNELS) +: 8];
+      total = '0;
+      for (int j = 0; j < DIGITS; j++) begin
+        logic [DIGIT_W-1:0] digit;
+        logic [8:0]         multiple;
+        logic [8:0]         term;
+        digit = digits[DIGIT_W*(DIGITS*k+j) +: DIGIT_W];
+        multiple = ({9{digit[0]}} & {value[7], value}) | ({9{digit[1]}} & {value, 1'b0});
+        term = multiple ^ {9{digit[2]}};
+        total = total + ((16'($signed(term)) + 16'(digit[2])) << (2*j));
       end
+      product_next[k] = total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CHANNELS * CHANNELS; k++) begin
+      product[k] <= product_next[k];
     end
   end
 
