@@ -1,7 +1,8 @@
-// MAC lane: 16 registered products of one tap, then the four products of
-// each output channel added into the accumulator of the token's slot group.
-// The weights arrive as Booth digits, so a product is the sum of four
-// selected and negated multiples of the operand byte.
+// MAC lane: 16 registered products of one tap, then the registered sum of
+// the four products of each output channel, which is added into the
+// accumulator of the token's slot group. The weights arrive as Booth digits,
+// so a product is the sum of four selected and negated multiples of the
+// operand byte.
 module cva_tile_lane
   import cva_pkg::*;
 (
@@ -21,6 +22,9 @@ module cva_tile_lane
   logic               product_first;
   logic signed [15:0] product [CHANNELS*CHANNELS];
   logic [15:0]        product_next [CHANNELS*CHANNELS];
+  logic               partial_valid;
+  logic               partial_first;
+  logic [PARTIAL_W-1:0] partial [CHANNELS];
   logic [ACC_W-1:0]   front [CHANNELS];
   logic [ACC_W-1:0]   back [CHANNELS];
   logic [ACC_W-1:0]   sum [CHANNELS];
@@ -61,21 +65,34 @@ module cva_tile_lane
     product_first <= operand_first;
   end
 
+  // Sum of the four products of each output channel
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= product_valid;
+    end
+    partial_first <= product_first;
+    for (int o = 0; o < CHANNELS; o++) begin
+      partial[o] <= PARTIAL_W'(product[CHANNELS*o]) +
+                    PARTIAL_W'(product[CHANNELS*o+1]) +
+                    PARTIAL_W'(product[CHANNELS*o+2]) +
+                    PARTIAL_W'(product[CHANNELS*o+3]);
+    end
+  end
+
   // Tokens alternate between the two slot groups, so the two accumulator
   // sets swap places on every token and the one in front always belongs to
-  // the next token.
+  // the next token. The accumulators are read only through that swap, so the
+  // sum stage in front of them is feed-forward.
   always_comb begin
     for (int o = 0; o < CHANNELS; o++) begin
-      sum[o] = (product_first ? '0 : front[o]) +
-               ACC_W'(product[CHANNELS*o]) +
-               ACC_W'(product[CHANNELS*o+1]) +
-               ACC_W'(product[CHANNELS*o+2]) +
-               ACC_W'(product[CHANNELS*o+3]);
+      sum[o] = (partial_first ? '0 : front[o]) + ACC_W'($signed(partial[o]));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
+    if (partial_valid) begin
       for (int o = 0; o < CHANNELS; o++) begin
         front[o] <= back[o];
         back[o] <= sum[o];

@@ -29,6 +29,9 @@ module cva_tile_requant
   logic               product_valid;
   logic               product_group;
   logic               product_last;
+  logic               partial_valid;
+  logic               partial_group;
+  logic               partial_last;
   logic               finished;
   logic               finished_group;
   logic [22:0]        saturate_mask;
@@ -40,20 +43,25 @@ module cva_tile_requant
   logic [VALUES-1:0]  saturate;
   logic [6:0]         low [VALUES];
 
-  // Token position, in step with the lanes
+  // Token position, in step with the lanes' product, sum and accumulator
+  // stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      partial_valid <= 1'b0;
       finished <= 1'b0;
       result_write <= 1'b0;
     end else begin
       product_valid <= operand_valid;
-      finished <= product_valid & product_last;
+      partial_valid <= product_valid;
+      finished <= partial_valid & partial_last;
       result_write <= finished;
     end
     product_group <= operand_group;
     product_last <= operand_last;
-    finished_group <= product_group;
+    partial_group <= product_group;
+    partial_last <= product_last;
+    finished_group <= partial_group;
     result_group <= finished_group;
   end
 

@@ -82,6 +82,7 @@ module pass_pixels_taken_claim (
                     4'(u_gather.select_valid & u_gather.select_last & u_gather.select_group) +
                     4'(u_gather.operand_valid & u_gather.operand_last & u_gather.operand_group) +
                     4'(u_requant.product_valid & u_requant.product_last & u_requant.product_group) +
+                    4'(u_requant.partial_valid & u_requant.partial_last & u_requant.partial_group) +
                     4'(u_requant.finished & u_requant.finished_group) +
                     4'(u_requant.result_write & u_requant.result_group);
   assign reserved = u_fifo.reserve_pointer - u_fifo.write_pointer;

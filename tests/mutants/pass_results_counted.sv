@@ -65,6 +65,7 @@ module pass_results_counted_claim (
                     4'(u_gather.select_valid & u_gather.select_last & u_gather.select_group) +
                     4'(u_gather.operand_valid & u_gather.operand_last & u_gather.operand_group) +
                     4'(u_requant.product_valid & u_requant.product_last & u_requant.product_group) +
+                    4'(u_requant.partial_valid & u_requant.partial_last & u_requant.partial_group) +
                     4'(u_requant.finished & u_requant.finished_group) +
                     4'(u_requant.result_write & u_requant.result_group);
   assign reserved = u_fifo.reserve_pointer - u_fifo.write_pointer;
@@ -99,7 +100,8 @@ module pass_results_counted_claim (
         assert (!u_seq.start);
       assert (19'(reserved) == 19'(in_lanes) + 19'(in_pixel));
       assert (unread <= 3'd4 && reserved <= 3'd4 && 4'(unread) + 4'(reserved) <= 4'd4);
-      assert (given + 19'(res_valid) + 19'(unread) + 19'(reserved) + to_start == 19'(rows) * 19'd320);
+      // Summed in 20 bits, so that no count can wrap
+      assert (20'(given) + 20'(res_valid) + 20'(unread) + 20'(reserved) + 20'(to_start) == 20'(rows) * 20'd320);
       assert (u_seq.rows_left <= rows);
       if (u_seq.state == RUN)
         assert (u_seq.pixels_left != '0 && u_seq.pixels_left <= 9'd320 && u_seq.rows_left != '0 &&
