@@ -75,7 +75,6 @@ module cva_tile
 
   // Pass control
   logic               pass_start;
-  logic [SHIFT_W-1:0] shift;
   logic               rows_ready;
   logic               row_advance;
 
@@ -156,10 +155,8 @@ module cva_tile
     .rst_n             (rst_n),
     .start             (start),
     .start_rows        (start_rows),
-    .start_shift       (start_shift),
     .pass_start        (pass_start),
     .busy              (ctl_busy),
-    .shift             (shift),
     .rows_ready        (rows_ready),
     .row_advance       (row_advance),
     .credit_available  (credit_available),
@@ -328,7 +325,8 @@ module cva_tile
   cva_tile_requant u_requant (
     .clk           (clk),
     .rst_n         (rst_n),
-    .shift         (shift),
+    .start         (pass_start),
+    .start_shift   (start_shift),
     .operand_valid (operand_valid),
     .operand_group (operand_group),
     .operand_last  (operand_last),

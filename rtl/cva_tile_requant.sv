@@ -1,14 +1,18 @@
 // Requantizer of a finished slot group. Each of the 16 sums goes through ReLU,
-// a right shift that rounds half up, and saturation to 0..127. We add the
-// round bit in front of the low and saturate registers, so the result path
-// after them is the same mux as before.
+// a right shift that rounds half up, and saturation to 0..127. The shift, the
+// round bit and the overflow test are registered when the group finishes,
+// and the increment and saturation follow on the way into the result FIFO.
+// The round and saturate masks depend only on the layer's shift, so they are
+// loaded with it when the pass starts.
 module cva_tile_requant
   import cva_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [SHIFT_W-1:0]    shift,
+  // Pass start and the layer's shift
+  input  logic                  start,
+  input  logic [SHIFT_W-1:0]    start_shift,
 
   // Token at the lane operands
   input  logic                  operand_valid,
@@ -34,14 +38,17 @@ module cva_tile_requant
   logic               partial_last;
   logic               finished;
   logic               finished_group;
+  logic [SHIFT_W-1:0] shift;
+  logic [23:0]        round_position;
+  logic [22:0]        round_mask;
   logic [22:0]        saturate_mask;
   logic [5:0]         threshold;
-  logic [VALUES-1:0]  negative_next;
-  logic [VALUES-1:0]  saturate_next;
-  logic [6:0]         low_next [VALUES];
-  logic [VALUES-1:0]  negative;
-  logic [VALUES-1:0]  saturate;
-  logic [6:0]         low [VALUES];
+  logic [VALUES-1:0]  over_next;
+  logic [VALUES-1:0]  round_next;
+  logic [6:0]         shifted_next [VALUES];
+  logic [VALUES-1:0]  over;
+  logic [VALUES-1:0]  round;
+  logic [6:0]         shifted [VALUES];
 
   // Token position, in step with the lanes' product, sum and accumulator
   // stages
@@ -65,51 +72,51 @@ module cva_tile_requant
     result_group <= finished_group;
   end
 
-  // A positive sum saturates when any bit from shift+7 up is set
-  assign threshold = {1'b0, shift} + 6'd7;
+  // Layer constants. The round bit is bit shift-1 of the sum, none at shift 0
+  // and from shift 24 on; a positive sum saturates when any bit from shift+7
+  // up is set.
+  assign round_position = 24'd1 << start_shift;
+  assign threshold = {1'b0, start_shift} + 6'd7;
 
   always_ff @(posedge clk) begin
-    saturate_mask <= 23'({64{1'b1}} << threshold);
+    if (start) begin
+      shift <= start_shift;
+      round_mask <= round_position[23:1];
+      saturate_mask <= 23'({64{1'b1}} << threshold);
+    end
   end
 
+  // Shift stage. A negative sum clears all three, which gives 0 below.
   always_comb begin
     for (int v = 0; v < VALUES; v++) begin
       logic [ACC_W-1:0] value;
-      logic [6:0]       shifted;
-      logic [23:0]      halves;
-      logic             round;
+      logic             positive;
       value = accumulators[ACC_W*v +: ACC_W];
-      shifted = 7'(value[22:0] >> shift);
-
-      // Round bit is bit shift-1 of the sum, 0 at shift 0 and from shift 24 on
-      halves = {value[22:0], 1'b0} >> shift;
-      round = halves[0];
-
-      // A shifted 127 that rounds up saturates, and its wrapped increment goes unused
-      negative_next[v] = value[ACC_W-1];
-      saturate_next[v] = |(value[22:0] & saturate_mask) | (&shifted & round);
-      low_next[v] = shifted + 7'(round);
+      positive = ~value[ACC_W-1];
+      shifted_next[v] = positive ? 7'(value[22:0] >> shift) : 7'd0;
+      round_next[v] = positive & |(value[22:0] & round_mask);
+      over_next[v] = positive & |(value[22:0] & saturate_mask);
     end
   end
 
   always_ff @(posedge clk) begin
     if (finished) begin
-      negative <= negative_next;
-      saturate <= saturate_next;
+      over <= over_next;
+      round <= round_next;
       for (int v = 0; v < VALUES; v++) begin
-        low[v] <= low_next[v];
+        shifted[v] <= shifted_next[v];
       end
     end
   end
 
+  // Round and saturate. A shifted 127 that rounds up saturates, and its
+  // wrapped increment goes unused.
   always_comb begin
     for (int v = 0; v < VALUES; v++) begin
-      if (negative[v]) begin
-        result_data[8*v +: 8] = 8'd0;
-      end else if (saturate[v]) begin
+      if (over[v] | (&shifted[v] & round[v])) begin
         result_data[8*v +: 8] = 8'd127;
       end else begin
-        result_data[8*v +: 8] = {1'b0, low[v]};
+        result_data[8*v +: 8] = {1'b0, shifted[v] + 7'(round[v])};
       end
     end
   end

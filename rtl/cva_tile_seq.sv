@@ -12,10 +12,8 @@ module cva_tile_seq
   // Control port register
   input  logic                start,
   input  logic [ROWS_W-1:0]   start_rows,
-  input  logic [SHIFT_W-1:0]  start_shift,
   output logic                pass_start,
   output logic                busy,
-  output logic [SHIFT_W-1:0]  shift,
 
   // Pixel writer
   input  logic                rows_ready,
@@ -283,14 +281,6 @@ module cva_tile_seq
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shift <= '0;
-    end else if (pass_start) begin
-      shift <= start_shift;
     end
   end
 

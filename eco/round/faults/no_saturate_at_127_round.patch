@@ -3,12 +3,12 @@ saturates, so the 7-bit increment wraps and such a sum gives 0 instead of 127.
 
 --- a/rtl/cva_tile_requant.sv
 +++ b/rtl/cva_tile_requant.sv
-@@ -79,7 +79,7 @@
- 
-       // A shifted 127 that rounds up saturates, and its wrapped increment goes unused
-       negative_next[v] = value[ACC_W-1];
--      saturate_next[v] = |(value[22:0] & saturate_mask) | (&shifted & round);
-+      saturate_next[v] = |(value[22:0] & saturate_mask);
-       low_next[v] = shifted + 7'(round);
-     end
-   end
+@@ -113,7 +113,7 @@
+   // wrapped increment goes unused.
+   always_comb begin
+     for (int v = 0; v < VALUES; v++) begin
+-      if (over[v] | (&shifted[v] & round[v])) begin
++      if (over[v]) begin
+         result_data[8*v +: 8] = 8'd127;
+       end else begin
+         result_data[8*v +: 8] = {1'b0, shifted[v] + 7'(round[v])};

@@ -3,12 +3,12 @@ than bit shift-1, so a sum rounds up when its next kept bit is set.
 
 --- a/rtl/cva_tile_requant.sv
 +++ b/rtl/cva_tile_requant.sv
-@@ -74,7 +74,7 @@
-       shifted = 7'(value[22:0] >> shift);
- 
-       // Round bit is bit shift-1 of the sum, 0 at shift 0 and from shift 24 on
--      halves = {value[22:0], 1'b0} >> shift;
-+      halves = {1'b0, value[22:0]} >> shift;
-       round = halves[0];
- 
-       // A shifted 127 that rounds up saturates, and its wrapped increment goes unused
+@@ -81,7 +81,7 @@
+   always_ff @(posedge clk) begin
+     if (start) begin
+       shift <= start_shift;
+-      round_mask <= round_position[23:1];
++      round_mask <= round_position[22:0];
+       saturate_mask <= 23'({64{1'b1}} << threshold);
+     end
+   end
