@@ -32,6 +32,8 @@ package cva_pkg;
   // Arithmetic
   localparam int ACC_W = 24;
   localparam int PARTIAL_W = 18;
+  localparam int PRODUCT_W = 15;
+  localparam int PRODUCT_OFFSET = 127 * 128;
   localparam int DISP_W = 12;
 
   // Radix-4 Booth digits of a weight, each held as {negative, two, one}

@@ -20,8 +20,8 @@ module cva_tile_lane
 
   logic               product_valid;
   logic               product_first;
-  logic signed [15:0] product [CHANNELS*CHANNELS];
-  logic [15:0]        product_next [CHANNELS*CHANNELS];
+  logic [PRODUCT_W-1:0] product [CHANNELS*CHANNELS];
+  logic [PRODUCT_W-1:0] product_next [CHANNELS*CHANNELS];
   logic               partial_valid;
   logic               partial_first;
   logic [PARTIAL_W-1:0] partial [CHANNELS];
@@ -31,12 +31,15 @@ module cva_tile_lane
 
   // Products: weight W[o][i] is weight k = 4o+i, and multiplies operand byte i.
   // A negative digit adds the inverted multiple and a one at its own weight.
+  // A product is held plus PRODUCT_OFFSET (127 x 128), which makes every
+  // product of two INT8 values non-negative and 15 bits wide; the sum of
+  // four takes the offsets back out.
   always_comb begin
     for (int k = 0; k < CHANNELS * CHANNELS; k++) begin
-      logic [7:0]  value;
-      logic [15:0] total;
+      logic [7:0]           value;
+      logic [PRODUCT_W-1:0] total;
       value = operand[8*(k%CHANNELS) +: 8];
-      total = '0;
+      total = PRODUCT_W'(PRODUCT_OFFSET);
       for (int j = 0; j < DIGITS; j++) begin
         logic [DIGIT_W-1:0] digit;
         logic [8:0]         multiple;
@@ -44,7 +47,7 @@ module cva_tile_lane
         digit = digits[DIGIT_W*(DIGITS*k+j) +: DIGIT_W];
         multiple = ({9{digit[0]}} & {value[7], value}) | ({9{digit[1]}} & {value, 1'b0});
         term = multiple ^ {9{digit[2]}};
-        total = total + ((16'($signed(term)) + 16'(digit[2])) << (2*j));
+        total = total + ((PRODUCT_W'($signed(term)) + PRODUCT_W'(digit[2])) << (2*j));
       end
       product_next[k] = total;
     end
@@ -77,7 +80,8 @@ module cva_tile_lane
       partial[o] <= PARTIAL_W'(product[CHANNELS*o]) +
                     PARTIAL_W'(product[CHANNELS*o+1]) +
                     PARTIAL_W'(product[CHANNELS*o+2]) +
-                    PARTIAL_W'(product[CHANNELS*o+3]);
+                    PARTIAL_W'(product[CHANNELS*o+3]) -
+                    PARTIAL_W'(CHANNELS * PRODUCT_OFFSET);
     end
   end
 
