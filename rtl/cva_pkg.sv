@@ -40,6 +40,7 @@ package cva_pkg;
   localparam int DIGITS = 4;
   localparam int DIGIT_W = 3;
   localparam int CODE_W = CHANNELS * CHANNELS * DIGITS * DIGIT_W;
+  localparam int DIGIT_COPIES = LANES / 2;
 
   // Scan chains
   localparam int TILE_CHAINS = 8;

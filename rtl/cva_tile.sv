@@ -134,7 +134,7 @@ module cva_tile
   logic               kernel_read;
   logic [KERN_ADDR_W-1:0] kernel_read_address;
   logic               weight_load;
-  logic [LANES*CODE_W-1:0] digits;
+  logic [DIGIT_COPIES*CODE_W-1:0] digits;
   logic [LANES*32-1:0] operands;
   logic               operand_valid;
   logic               operand_group;
@@ -317,7 +317,7 @@ module cva_tile
       .operand_valid (operand_valid),
       .operand_first (operand_first),
       .operand       (operands[32*l +: 32]),
-      .digits        (digits[CODE_W*l +: CODE_W]),
+      .digits        (digits[CODE_W*(l*DIGIT_COPIES/LANES) +: CODE_W]),
       .accumulators  (accumulators[CHANNELS*ACC_W*l +: CHANNELS*ACC_W])
     );
   end

@@ -24,8 +24,8 @@ module cva_tile_kernel
   // Token with group 0 at the read data: its tap's weights become active
   input  logic                   weight_load,
 
-  // Active weights as Booth digits, one copy per lane at CODE_W*l
-  output logic [LANES*CODE_W-1:0] digits
+  // Active weights as Booth digits, one copy per pair of lanes at CODE_W*c
+  output logic [DIGIT_COPIES*CODE_W-1:0] digits
 );
 
   logic        current;
@@ -88,14 +88,16 @@ module cva_tile_kernel
   end
 
   // Word 2t+g of a tap lands in shadow g. The active digits are copied per
-  // lane so that each copy drives only its own lane's multipliers.
+  // pair of lanes, so that each copy drives the multipliers of two lanes
+  // only. A copy per lane would cost about 110 um2 more, which the tile's
+  // outline does not have.
   always_ff @(posedge clk) begin
     if (read_returning) begin
       shadow[read_odd] <= read_data[current];
     end
     if (weight_load) begin
-      for (int l = 0; l < LANES; l++) begin
-        digits[CODE_W*l +: CODE_W] <= codes;
+      for (int c = 0; c < DIGIT_COPIES; c++) begin
+        digits[CODE_W*c +: CODE_W] <= codes;
       end
     end
   end
