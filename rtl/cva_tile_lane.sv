@@ -23,7 +23,7 @@ module cva_tile_lane
   logic [PRODUCT_W-1:0] product [CHANNELS*CHANNELS];
   logic [PRODUCT_W-1:0] product_next [CHANNELS*CHANNELS];
   logic               partial_valid;
-  logic               partial_first;
+  logic [CHANNELS-1:0] partial_first;
   logic [PARTIAL_W-1:0] partial [CHANNELS];
   logic [ACC_W-1:0]   front [CHANNELS];
   logic [ACC_W-1:0]   back [CHANNELS];
@@ -75,7 +75,7 @@ module cva_tile_lane
     end else begin
       partial_valid <= product_valid;
     end
-    partial_first <= product_first;
+    partial_first <= {CHANNELS{product_first}};
     for (int o = 0; o < CHANNELS; o++) begin
       partial[o] <= PARTIAL_W'(product[CHANNELS*o]) +
                     PARTIAL_W'(product[CHANNELS*o+1]) +
@@ -88,10 +88,11 @@ module cva_tile_lane
   // Tokens alternate between the two slot groups, so the two accumulator
   // sets swap places on every token and the one in front always belongs to
   // the next token. The accumulators are read only through that swap, so the
-  // sum stage in front of them is feed-forward.
+  // sum stage in front of them is feed-forward. The first-token flag is
+  // copied per output channel, so that each copy clears only 24 bits.
   always_comb begin
     for (int o = 0; o < CHANNELS; o++) begin
-      sum[o] = (partial_first ? '0 : front[o]) + ACC_W'($signed(partial[o]));
+      sum[o] = (partial_first[o] ? '0 : front[o]) + ACC_W'($signed(partial[o]));
     end
   end
 

@@ -38,7 +38,7 @@ module cva_tile_requant
   logic               partial_last;
   logic               finished;
   logic               finished_group;
-  logic [SHIFT_W-1:0] shift;
+  logic [SHIFT_W-1:0] shift [LANES];
   logic [23:0]        round_position;
   logic [22:0]        round_mask;
   logic [22:0]        saturate_mask;
@@ -80,20 +80,23 @@ module cva_tile_requant
 
   always_ff @(posedge clk) begin
     if (start) begin
-      shift <= start_shift;
+      for (int l = 0; l < LANES; l++) begin
+        shift[l] <= start_shift;
+      end
       round_mask <= round_position[23:1];
       saturate_mask <= 23'({64{1'b1}} << threshold);
     end
   end
 
-  // Shift stage. A negative sum clears all three, which gives 0 below.
+  // Shift stage, with a copy of the shift for each lane's four sums to keep
+  // its fan-out local. A negative sum clears all three, which gives 0 below.
   always_comb begin
     for (int v = 0; v < VALUES; v++) begin
       logic [ACC_W-1:0] value;
       logic             positive;
       value = accumulators[ACC_W*v +: ACC_W];
       positive = ~value[ACC_W-1];
-      shifted_next[v] = positive ? 7'(value[22:0] >> shift) : 7'd0;
+      shifted_next[v] = positive ? 7'(value[22:0] >> shift[v/CHANNELS]) : 7'd0;
       round_next[v] = positive & |(value[22:0] & round_mask);
       over_next[v] = positive & |(value[22:0] & saturate_mask);
     end

@@ -3,7 +3,7 @@ saturates, so the 7-bit increment wraps and such a sum gives 0 instead of 127.
 
 --- a/rtl/cva_tile_requant.sv
 +++ b/rtl/cva_tile_requant.sv
-@@ -113,7 +113,7 @@
+@@ -116,7 +116,7 @@
    // wrapped increment goes unused.
    always_comb begin
      for (int v = 0; v < VALUES; v++) begin
