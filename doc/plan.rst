@@ -121,6 +121,42 @@ words are not read and the weight register keeps the previous tap's weights.
 Across a pixel's last tap the next neighbour's descriptor may belong to a
 row that is not filled yet, so those two words are always read.
 
+Lane and requantizer pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the arithmetic after the lane operand register is cut
+into the stages below, so that each fits the 625 ps core clock at the slow
+corner. The gather path in front of it stays one cycle.
+
+============= =========================================== =====================================
+Stage         Logic in front of the register              Register
+============= =========================================== =====================================
+product       select, invert and add of four Booth        16 products a lane, 15 bits each
+              multiples of each operand byte
+sum           four products of an output channel added,   4 sums a lane, 18 bits each
+              less their offsets
+accumulator   the sum added into the set in front, or     2 sets of 4 x 24 bits a lane
+              into zero on a pixel's first token
+requantizer   right shift, round bit and overflow test    shifted value (7 bits), round bit
+              of each finished sum                        and overflow bit of each of 16 sums
+result FIFO   increment, saturation to 127                the FIFO entry
+============= =========================================== =====================================
+
+The weight register holds each of a tap's 16 weights as four radix-4 Booth
+digits, each as negative, two and one select bits. The kernel bank encodes
+them from the shadow words as they load, one cycle ahead of their first
+use, and keeps one copy for each pair of lanes. The product stage then only
+selects and adds. A product is held plus 16,256 (127 x 128), which makes
+every product of two INT8 values non-negative and 15 bits wide, and the sum
+stage takes the four offsets back out. The two accumulator sets of a lane
+swap on every token, so the sum stage in front of them is feed-forward. The
+requantizer's token chain has the same stages, so it takes a finished slot
+group one cycle later than release 1.3 did, which leaves the cycles a pixel
+as they were (13.523 on the top's workload case, 13.522 in release 1.3).
+The round bit comes from a one-hot round mask, and the round mask, the
+saturate mask and the shift depend only on the layer, so the requantizer
+loads them when the pass starts.
+
 Register groups that hold data for a later valid cycle load only in the
 cycle that carries it: the tile's pixel, kernel and control port registers
 load with their valid or start, and the requantizer's output stage loads
@@ -241,9 +277,9 @@ hold buffer per macro input at the fast corner: 26 x 74 = 1,924 buffers a
 tile. At 0.073 um2 a BUFx2 that is 140 um2, 3% of the tile's 4,546 um2 of
 cells, inside the 7% limit but no longer small.
 
-The accumulator is a registered sum of four products added into a 24-bit
-accumulator: a carry-save stage and one carry-propagate adder in one cycle.
-The largest sum, 108 x 128 x 128, fits in 22 signed bits.
+The accumulator adds a registered sum of four products into a 24-bit
+accumulator with one carry-propagate adder. The largest sum,
+108 x 128 x 128, fits in 22 signed bits.
 
 The tile's worst setup path is the lane multiplier, from the gather's
 operand register to a lane's product register, and its worst hold is the
