@@ -31,7 +31,16 @@ package cva_pkg;
 
   // Arithmetic
   localparam int ACC_W = 24;
+  localparam int PARTIAL_W = 18;
+  localparam int PRODUCT_W = 15;
+  localparam int PRODUCT_OFFSET = 127 * 128;
   localparam int DISP_W = 12;
+
+  // Radix-4 Booth digits of a weight, each held as {negative, two, one}
+  localparam int DIGITS = 4;
+  localparam int DIGIT_W = 3;
+  localparam int CODE_W = CHANNELS * CHANNELS * DIGITS * DIGIT_W;
+  localparam int DIGIT_COPIES = LANES / 2;
 
   // Scan chains
   localparam int TILE_CHAINS = 8;

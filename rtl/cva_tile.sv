@@ -75,7 +75,6 @@ module cva_tile
 
   // Pass control
   logic               pass_start;
-  logic [SHIFT_W-1:0] shift;
   logic               rows_ready;
   logic               row_advance;
 
@@ -135,7 +134,7 @@ module cva_tile
   logic               kernel_read;
   logic [KERN_ADDR_W-1:0] kernel_read_address;
   logic               weight_load;
-  logic [LANES*128-1:0] weights;
+  logic [DIGIT_COPIES*CODE_W-1:0] digits;
   logic [LANES*32-1:0] operands;
   logic               operand_valid;
   logic               operand_group;
@@ -156,10 +155,8 @@ module cva_tile
     .rst_n             (rst_n),
     .start             (start),
     .start_rows        (start_rows),
-    .start_shift       (start_shift),
     .pass_start        (pass_start),
     .busy              (ctl_busy),
-    .shift             (shift),
     .rows_ready        (rows_ready),
     .row_advance       (row_advance),
     .credit_available  (credit_available),
@@ -310,7 +307,7 @@ module cva_tile
     .read          (kernel_read),
     .read_address  (kernel_read_address),
     .weight_load   (weight_load),
-    .weights       (weights)
+    .digits        (digits)
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -320,7 +317,7 @@ module cva_tile
       .operand_valid (operand_valid),
       .operand_first (operand_first),
       .operand       (operands[32*l +: 32]),
-      .weights       (weights[128*l +: 128]),
+      .digits        (digits[CODE_W*(l*DIGIT_COPIES/LANES) +: CODE_W]),
       .accumulators  (accumulators[CHANNELS*ACC_W*l +: CHANNELS*ACC_W])
     );
   end
@@ -328,7 +325,8 @@ module cva_tile
   cva_tile_requant u_requant (
     .clk           (clk),
     .rst_n         (rst_n),
-    .shift         (shift),
+    .start         (pass_start),
+    .start_shift   (start_shift),
     .operand_valid (operand_valid),
     .operand_group (operand_group),
     .operand_last  (operand_last),
