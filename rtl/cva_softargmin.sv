@@ -1,7 +1,8 @@
 // Soft-argmin of one result word: D = 16b - 64 + q, clamped to 0..4095, with
 // q = floor((16 N + floor(W / 2)) / W), W = sum E[y_s], N = sum s E[y_s].
 // A fixed 12-stage pipeline that never stalls: the table look-up, two adder
-// stages, the dividend, seven restoring division steps and the clamp.
+// stages, the dividend, seven restoring division steps and the clamp. The
+// second adder stage leaves 32 N + W in carry-save form for the dividend's.
 module cva_softargmin #(
   parameter int TAG_W = 2
 ) (
@@ -98,12 +99,32 @@ module cva_softargmin #(
     s2_fours <= 10'(s1_weight[4]) + 10'(s1_weight[5]) + 10'(s1_weight[6]) + 10'(s1_weight[7]);
   end
 
-  // Stage 3: W and N
+  // Stage 3: W, and 32 N + W in carry-save form, which cuts the three-operand
+  // sum of N in two. 32 N + W is twice the dividend plus the bit that
+  // floor(W / 2) drops, and below 2^18.
   logic             s3_valid;
   logic [TAG_W-1:0] s3_tag;
   logic [7:0]       s3_base;
   logic [10:0]      s3_total;
-  logic [12:0]      s3_moment;
+  logic [17:0]      s3_sum;
+  logic [17:0]      s3_carry;
+  logic [17:0]      terms [5];
+  logic [17:0]      first_sum;
+  logic [17:0]      first_carry;
+  logic [17:0]      second_sum;
+  logic [17:0]      second_carry;
+
+  assign terms[0] = 18'(s2_odd);
+  assign terms[1] = 18'(s2_even);
+  assign terms[2] = {3'b0, s2_odd, 5'b0};
+  assign terms[3] = {2'b0, s2_twos, 6'b0};
+  assign terms[4] = {1'b0, s2_fours, 7'b0};
+
+  // Three rows of full adders
+  assign first_sum = terms[0] ^ terms[1] ^ terms[2];
+  assign first_carry = {(terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2]), 1'b0};
+  assign second_sum = first_sum ^ first_carry ^ terms[3];
+  assign second_carry = {(first_sum & first_carry) | (first_sum & terms[3]) | (first_carry & terms[3]), 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -117,7 +138,8 @@ module cva_softargmin #(
     s3_tag <= s2_tag;
     s3_base <= s2_base;
     s3_total <= 11'(s2_odd) + 11'(s2_even);
-    s3_moment <= 13'(s2_odd) + {2'b0, s2_twos, 1'b0} + {1'b0, s2_fours, 2'b0};
+    s3_sum <= second_sum ^ second_carry ^ terms[4];
+    s3_carry <= {(second_sum & second_carry) | (second_sum & terms[4]) | (second_carry & terms[4]), 1'b0};
   end
 
   // Stage 4: dividend 16 N + floor(W / 2), below 2^17 because N <= 7 W
@@ -126,6 +148,9 @@ module cva_softargmin #(
   logic [7:0]       s4_base;
   logic [10:0]      s4_total;
   logic [17:0]      s4_dividend;
+  logic [17:0]      doubled;
+
+  assign doubled = s3_sum + s3_carry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,7 +164,7 @@ module cva_softargmin #(
     s4_tag <= s3_tag;
     s4_base <= s3_base;
     s4_total <= s3_total;
-    s4_dividend <= {1'b0, s3_moment, 4'b0} + 18'(s3_total[10:1]);
+    s4_dividend <= {1'b0, doubled[17:1]};
   end
 
   // Stages 5 to 11: restoring division, one quotient bit a stage. The
