@@ -27,7 +27,8 @@ module cva_output
   logic [PTR_W-1:0]  write_pointer;
   logic [PTR_W-1:0]  read_pointer;
   logic [PTR_W:0]    count;
-  logic [PTR_W:0]    count_next;
+  logic [PTR_W:0]    count_kept;
+  logic [PTR_W:0]    count_less;
   logic              write;
   logic              head_ready;
   logic              load_out;
@@ -42,7 +43,11 @@ module cva_output
   assign write = in_valid & in_ready;
   assign head_ready = (count != '0) & (entry_done[read_pointer] | ~last_pass);
   assign load_out = head_ready & (~out_valid | out_ready);
-  assign count_next = count + (PTR_W+1)'(write) - (PTR_W+1)'(load_out);
+
+  // The count is formed both ways ahead of load_out, so that out_ready, which
+  // arrives late from its port, only selects between them.
+  assign count_kept = count + (PTR_W+1)'(write);
+  assign count_less = count_kept - (PTR_W+1)'(1);
 
   // Queue control
   always_ff @(posedge clk) begin
@@ -56,8 +61,8 @@ module cva_output
     end else begin
       write_pointer <= write_pointer + PTR_W'(write);
       read_pointer <= read_pointer + PTR_W'(load_out);
-      count <= count_next;
-      in_ready <= count_next != (PTR_W+1)'(DEPTH);
+      count <= load_out ? count_less : count_kept;
+      in_ready <= load_out ? count_less != (PTR_W+1)'(DEPTH) : count_kept != (PTR_W+1)'(DEPTH);
       out_valid <= load_out | (out_valid & ~out_ready);
       pass_end_taken <= out_valid & out_ready & out_data[PASS_END_BIT];
     end
