@@ -199,6 +199,7 @@ RTL and runs the copy check; then the mutant proofs. `.ci/run` in a clean clone 
 | `make handoff` | release 1.3's hand-off set with its manifest in build/handoff/ (`make handoff-1.2` and `make handoff-1.1` for the earlier ones) |
 | `make revision-paths`, `make spare-tables` | the hclk paths through the metal change before and after, and the spare tables of the integration notes |
 | `make long-bench` | a whole 1280x800 frame through the top's RTL against the model, outside CI (in the copy for 1.2: `make -C build/round BUILD=build long-bench`) |
+| `make softargmin-bench` | the soft-argmin alone, 200,000 results a seed against the interface document's formula (in CI) |
 | `make mutant-proofs` | the proofs that four surviving mutants change no output |
 | `make power-breakdown` | sign-off's power of each level by group, unit and register group, with the SRAM clock edges a pixel against the least the data flow needs |
 | `make power-tile STAGE=6_detail_place` | the flow's own power estimate of a saved stage, from a gate-level run of its netlist on the workload (also `power-top`, and `power-record` for the committed record) |
