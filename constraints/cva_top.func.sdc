@@ -1,7 +1,8 @@
 # cva_top, functional mode (times in ps, loads in fF)
 
 # Clocks
-create_clock -name clk -period 689.66 [get_ports clk]
+set core_period 625
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -38,10 +39,13 @@ set_output_delay {*}$core -max 275 [get_ports cost_ready]
 set_output_delay {*}$core -min 0 [get_ports cost_ready]
 
 # clk: result output
+# out_ready comes back from the receiver of the result port, so it takes the
+# output's 275 ps rather than the cost input's 255 ps. That leaves 350 ps
+# inside for the cost input and 330 ps for the result port.
 set result_outputs [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$core -max 275 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
-set_input_delay {*}$core -max 255 [get_ports out_ready]
+set_input_delay {*}$core -max 275 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # clk: scan chains
@@ -82,8 +86,8 @@ set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 # path must still arrive within one core period so that the data settles before
 # the synchronized request is seen, and hold has no meaning between the two
 # asynchronous clocks.
-set_max_delay 689.66 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 689.66 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -91,5 +95,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # rst_n reaches only the first stage of its two-flop synchronizer. It is bound
 # to one core period like the crossings, and has no hold check because its
 # edges come at any time.
-set_max_delay 689.66 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

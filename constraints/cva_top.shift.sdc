@@ -49,12 +49,14 @@ set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # clk: cost input and result output, with their functional budgets
-set cost_inputs [get_ports {cost_valid cost_data[*] out_ready}]
+set cost_inputs [get_ports {cost_valid cost_data[*]}]
 set result_outputs [get_ports {cost_ready out_valid out_data[*]}]
 set_input_delay {*}$core -max 255 $cost_inputs
 set_input_delay {*}$core -min 0 $cost_inputs
 set_output_delay {*}$core -max 275 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
+set_input_delay {*}$core -max 275 [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # hclk: scan chain 11
 set_input_delay {*}$fabric -max 4000 [get_ports "scan_in\[$fabric_chain\]"]
@@ -74,8 +76,9 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # No chain mixes the two clocks, so the functional crossings are the only
 # paths between them. They keep their functional bound of one core period, and
 # hold has no meaning between clocks that the tester may skew.
-set_max_delay 689.66 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 689.66 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set core_period 625
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -83,5 +86,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # rst_n reaches only the first stage of its two-flop synchronizer. It keeps its
 # functional bound of one core period, and has no hold check because its edges
 # come at any time.
-set_max_delay 689.66 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -15,8 +15,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # scan_en tree
-# The tree was kept as built since placement; it is repaired once more on
-# the global routes, with its case analysis lifted, and kept again.
+# The tree was kept as built since placement. It is repaired once more on
+# the global routes, with any case analysis lifted, and kept again.
 set scan_tree [scan_enable_tree]
 set scan_nets [concat [get_nets -of_objects [get_ports scan_en]] [get_nets -of_objects [get_pins -of_objects $scan_tree]]]
 unset_dont_touch [concat $scan_tree $scan_nets]
@@ -25,7 +25,7 @@ repair_design -slew_margin $repair_slew_margin
 set scan_tree [scan_enable_tree]
 set_dont_touch [concat $scan_tree [get_nets -of_objects [get_ports scan_en]] \
   [get_nets -of_objects [get_pins -of_objects $scan_tree]]]
-set_case_analysis 0 [get_ports scan_en]
+reload_constraints
 
 repair_timing -setup -setup_margin $setup_margin
 buffer_open_inputs
