@@ -86,15 +86,27 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/image.tcl
 	  openroad -no_init -exit flow/common/image.tcl > $(BUILD)/$*.image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*.image.log; exit 1; }
 
-# Floorplan and scan targets of the placed levels
+# Release 1.3's final layouts, whose outlines, pins and pin order 2.0 keeps.
+# The tile's is release 1.2's ECO layout, which 1.3 did not change.
+DROP_IN_DEF_cva_tile ?= $(BUILD)/release-1.3/round/build/cva_tile/12_eco.def
+DROP_IN_DEF_cva_top ?= $(BUILD)/release-1.3/revision/build/cva_top/13_revision.def
+
+# Pin tables of both levels, written from those layouts
+.PHONY: pin-tables
+pin-tables: $(DROP_IN_DEF_cva_tile) $(DROP_IN_DEF_cva_top) scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(DROP_IN_DEF_cva_tile) --release 1.3 -o flow/cva_tile/pins.tcl
+	$(PYTHON) scripts/pin_table.py $(DROP_IN_DEF_cva_top) --release 1.3 -o flow/cva_top/pins.tcl
+
+# Floorplan and scan targets of the placed levels, and the drop-in's outline
+# and pins
 check-floorplan: check-floorplan-cva_tile check-floorplan-cva_top
 
-check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def
+check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def $$(DROP_IN_DEF_$$*)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level $* \
 	  --settings flow/$*/settings.tcl --floorplan $(BUILD)/$*/1_floorplan.def \
-	  $(addprefix --lef ,$(LAYOUT_LEFS_$*)) $<
+	  --reference $(DROP_IN_DEF_$*) $(addprefix --lef ,$(LAYOUT_LEFS_$*)) $<
 
 # Every stage's database stays for the next run and for inspection.
-LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 5_repair 6_detail_place 7_cts 8_route 9_eco
+LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 4_spares 5_repair 6_detail_place 7_cts 8_route 9_eco
 .SECONDARY: $(foreach level,cva_tile cva_top,$(foreach stage,$(LAYOUT_STAGES),\
   $(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).def))

@@ -168,28 +168,51 @@ def check_utilization(design, macros, settings, stage):
     return cells, blocks, utilization
 
 
-def check_outline(design, macros, settings, cells, blocks):
+def check_outline(design, settings):
     units = design["units"]
     width = (design["die"][2] - design["die"][0]) / units
     height = (design["die"][3] - design["die"][1]) / units
-    step = float(settings["height_step"])
-    grid = float(settings["width_step"])
-    target = float(settings["start_utilization"])
-    aspect = float(settings["aspect_ratio"])
     note(f"outline {width:.3f} x {height:.3f} um")
-    if abs(height / step - round(height / step)) > 1e-6:
-        fail(f"height {height} um is not a multiple of {step} um")
-    if abs(width / grid - round(width / grid)) > 1e-6:
-        fail(f"width {width} um is not a multiple of {grid} um")
-    if not -1e-6 <= width - aspect * height < grid - 1e-6:
-        fail(f"outline {width} x {height} um is not {aspect}:1")
-    row_buffer = macros[settings["row_buffer_master"]]["size"][0]
-    row_width = int(settings["banks"]) * int(settings["macros_per_bank"]) / 2 * (
-        row_buffer + float(settings["min_channel"]) / 2)
-    smaller = height - step
-    smaller_width = aspect * smaller
-    if smaller_width >= row_width and (cells + blocks) / (smaller_width * smaller) <= target:
-        fail(f"a {smaller_width:.3f} x {smaller:.3f} um outline would also hold {100 * target:.0f}%")
+    given = (float(settings["tile_width"]), float(settings["tile_height"]))
+    if abs(width - given[0]) > 1e-6 or abs(height - given[1]) > 1e-6:
+        fail(f"outline {width} x {height} um is not the given {given[0]} x {given[1]} um")
+
+
+# Drop-in: outline, pins and pin order of a released layout
+def edge_order(design):
+    die = design["die"]
+    edges = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        for _layer, x1, y1, x2, y2 in pin["shapes"]:
+            if y2 == die[3] or y1 == die[1]:
+                edge, position = ("top" if y2 == die[3] else "bottom"), x1
+            else:
+                edge, position = ("right" if x2 == die[2] else "left"), y1
+            edges.setdefault(edge, []).append((position, name))
+    return {edge: [name for _position, name in sorted(items)] for edge, items in edges.items()}
+
+
+def check_reference(design, reference):
+    if design["die"] != reference["die"] or design["units"] != reference["units"]:
+        fail(f"outline {design['die']} differs from the reference's {reference['die']}")
+    names, reference_names = set(design["pins"]), set(reference["pins"])
+    for name in sorted(reference_names - names)[:5]:
+        fail(f"pin {name} of the reference is missing")
+    for name in sorted(names - reference_names)[:5]:
+        fail(f"pin {name} is not in the reference")
+    moved = [n for n in sorted(names & reference_names)
+             if sorted(design["pins"][n]["shapes"]) != sorted(reference["pins"][n]["shapes"])]
+    for name in moved[:5]:
+        fail(f"pin {name} is {design['pins'][name]['shapes'][:1]}, the reference has "
+             f"{reference['pins'][name]['shapes'][:1]}")
+    order, reference_order = edge_order(design), edge_order(reference)
+    for edge in sorted(set(order) | set(reference_order)):
+        if order.get(edge) != reference_order.get(edge):
+            fail(f"pin order on the {edge} edge differs from the reference")
+    note(f"reference: {len(reference_names)} pins, {len(moved)} moved, "
+         f"{sum(len(v) for v in order.values())} signal pins in order on {len(order)} edges")
 
 
 # Macros
@@ -416,7 +439,9 @@ def check_chains(design, macros, settings):
     expected = []
     for clock, count in zip(*[iter(settings["scan_domains"].split())] * 2):
         expected += [clock] * int(count)
-    scan_flops = {n for n, c in design["components"].items() if c[0].startswith("SDF")}
+    # Spare flops carry no function, so they stay off the chains.
+    scan_flops = {n for n, c in design["components"].items()
+                  if c[0].startswith("SDF") and not strip(n).startswith("spare_")}
 
     # The next scan input or the chain's port behind a net, through repair buffers
     def follow(net, port):
@@ -517,13 +542,15 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block placed in the level")
+    parser.add_argument("--reference", help="DEF of the released layout whose outline and pins are kept")
     arguments = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     lefs = sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [f"{platform}/lef/fakeram_256x64.lef", f"{platform}/lef/fakeram7_128x64.lef"] + arguments.lef
     for path in lefs + [arguments.placed, arguments.settings] + (
-            [arguments.floorplan] if arguments.floorplan else []):
+            [arguments.floorplan] if arguments.floorplan else []) + (
+            [arguments.reference] if arguments.reference else []):
         if not os.path.exists(path):
             raise SystemExit(f"FAIL missing {path}")
     macros = read_lefs(lefs)
@@ -540,8 +567,8 @@ def main():
         if "start_utilization" in settings and utilization > float(settings["start_utilization"]) + 1e-3:
             fail(f"starting utilization {100 * utilization:.1f}% is over "
                  f"{100 * float(settings['start_utilization']):.0f}%")
-        if "aspect_ratio" in settings:
-            check_outline(start, macros, settings, cells, blocks)
+        if "tile_width" in settings:
+            check_outline(start, settings)
     unplaced = [n for n, c in placed["components"].items() if c[1] == "UNPLACED"]
     if unplaced:
         fail(f"{len(unplaced)} cells are not placed, such as {strip(unplaced[0])}")
@@ -562,6 +589,8 @@ def main():
         check_keepouts(placed, macros, blocks, round(float(settings["macro_halo"]) * placed["units"]))
     check_chains(placed, macros, settings)
     check_layers(placed, settings)
+    if arguments.reference:
+        check_reference(placed, read_def(arguments.reference))
 
     print(f"check_floorplan {arguments.level}: {'FAIL' if FAILURES else 'PASS'} ({len(FAILURES)} failures)")
     return 1 if FAILURES else 0

@@ -1,7 +1,7 @@
 # Repair stage: slew, load and fanout limits, then setup on ideal clocks
 
 source $::env(FLOW_DIR)/common/setup.tcl
-read_stage 4_stitch
+read_stage 4_spares
 
 estimate_parasitics -placement
 

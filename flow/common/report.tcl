@@ -74,17 +74,20 @@ if {$built_tree} {
 }
 
 # Named paths
+# Each starts at a register or macro, since paths from scan_en to the same
+# ends, bounded at several ns, would come first.
 set row_buffers {}
 set accumulators {}
 if {[info exists row_buffer_master]} {
   set row_buffers [get_cells -hier -filter "ref_name == $row_buffer_master"]
   report_group "gather" [find_timing_paths -path_delay max -from $row_buffers -group_path_count 1]
-  report_group "read address" [find_timing_paths -path_delay max \
+  report_group "read address" [find_timing_paths -path_delay max -from [all_registers] \
     -to [get_pins -of_objects $row_buffers -filter "direction == input"] -group_path_count 1]
 }
 if {[info exists accumulator_registers]} {
   set accumulators [get_cells -hier $accumulator_registers]
-  report_group "accumulator" [find_timing_paths -path_delay max -to $accumulators -group_path_count 1]
+  report_group "accumulator" [find_timing_paths -path_delay max -from [all_registers] -to $accumulators \
+    -group_path_count 1]
 }
 
 # Area and threshold mix

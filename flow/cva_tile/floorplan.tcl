@@ -16,10 +16,9 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# Outline from the synthesized area
-# The core holds cells and macros at the starting utilization. The height is
-# a multiple of 8.64 um (32 rows and 135 M6 tracks) and the width is 1.5
-# times the height on the 0.048 um M5 pitch.
+# Outline as given
+# The outline is fixed by the settings, so the cells and macros are only
+# measured against the starting utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,20 +30,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set tile_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $height_step]
-set tile_width [snap_up [expr {$aspect_ratio * $tile_height}] $width_step]
-
-# A row of macros with its pin channels sets the least width.
-set row_buffer_lef [[$tech getDb] findMaster $row_buffer_master]
-set row_width [expr {$banks * $macros_per_bank / 2 * ([um [$row_buffer_lef getWidth]] + $min_channel / 2)}]
-while {$tile_width < $row_width} {
-  set tile_height [expr {$tile_height + $height_step}]
-  set tile_width [snap_up [expr {$aspect_ratio * $tile_height}] $width_step]
+set utilization [expr {($cell_area + $macro_area) / ($tile_width * $tile_height)}]
+puts [format "outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $tile_width $tile_height $cell_area $macro_area [expr {100.0 * $utilization}]]
+if {$utilization > $start_utilization} {
+  puts [format "outline: cells and macros fill %.1f%%, over the starting %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $start_utilization}]]
 }
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2 -> %.3f x %.3f um (%.1f%%)" \
-  $cell_area $macro_area $core_area $tile_width $tile_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($tile_width * $tile_height)}]]
 
 # One row is left free at the top and bottom so that the edge rails and
 # their vias stay inside the outline.
@@ -173,14 +165,8 @@ odb::dbObstruction_create $block $reserved 0 [expr {round(($tile_height - $port_
   $die_width [expr {round($tile_height * $dbu)}]
 
 # Pins
-# All ports sit on M5 along the north edge, which faces the spine: the pixel
-# input at the west, control and kernel writes in the middle, results at the
-# east.
-set west [list [expr {0.05 * $tile_width}] [expr {0.40 * $tile_width}]]
-set middle [list [expr {0.40 * $tile_width}] [expr {0.60 * $tile_width}]]
-set east [list [expr {0.60 * $tile_width}] [expr {0.95 * $tile_width}]]
-set_io_pin_constraint -pin_names [get_ports {pix_*}] -region top:[join $west -]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n kern_* ctl_* scan_*}] -region top:[join $middle -]
-set_io_pin_constraint -pin_names [get_ports {res_*}] -region top:[join $east -]
-# The side edges take no pins, but the command wants a horizontal layer.
-place_pins -hor_layers M4 -ver_layers $pin_layer
+# Every signal pin keeps its place of release 1.3 on M5 along the north
+# edge, which faces the spine, so that the tile stays a drop-in for the top:
+# the pixel input at the west, control and kernel writes in the middle,
+# results at the east.
+source $flow_dir/$level/pins.tcl

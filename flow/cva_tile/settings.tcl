@@ -1,10 +1,11 @@
 # Tile floorplan, grid and scan settings
 
 # Outline
+# The outline is release 1.3's, which the SoC's floorplan holds. It is 3:2,
+# 18 times 8.64 um high (rows and M6 tracks) and on the 0.048 um M5 pitch.
+set tile_width 233.28
+set tile_height 155.52
 set start_utilization 0.62
-set aspect_ratio 1.5
-set height_step 8.64
-set width_step 0.048
 set site asap7sc7p5t
 set row_height 0.27
 
@@ -65,6 +66,12 @@ set scan_domains {clk 8}
 set scan_band 10.0
 set sync_first_stage first_stage
 set sync_second_stage second_stage
+
+# Spare cells
+# Tied-off groups for metal-only fixes, about 1% of the level's cells, kept
+# this many um from macros and blocks.
+set spare_fraction 0.01
+set spare_keepout 3.0
 
 # Placement
 # Slew repair keeps this many percent in hand for the routed wires.

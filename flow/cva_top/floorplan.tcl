@@ -103,13 +103,8 @@ foreach {module width height} $spine_fences {
 }
 
 # Pins
-# Cost input, clock and reset on the west edge at the spine, output on the
-# east edge at the spine, the AHB-Lite port with its clock and reset on the
-# north edge at the channel, and scan on the south edge at the channel.
-set spine [format "%.3f-%.3f" [expr {$spine_low + 1}] [expr {$spine_high - 1}]]
-set channel [format "%.3f-%.3f" [expr {$channel_low + 0.5}] [expr {$channel_high - 0.5}]]
-set_io_pin_constraint -pin_names [get_ports {cost_* clk rst_n}] -region left:$spine
-set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:$spine
-set_io_pin_constraint -pin_names [get_ports {ahb_* hclk hresetn}] -region top:$channel
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:$channel
-place_pins -hor_layers M4 -ver_layers M5
+# Every signal pin keeps its place of release 1.3: cost input, clock and
+# reset on the west edge at the spine, output on the east edge at the spine,
+# the AHB-Lite port with its clock and reset on the north edge at the
+# channel, and scan on the south edge at the channel.
+source $flow_dir/$level/pins.tcl

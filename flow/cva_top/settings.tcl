@@ -62,6 +62,12 @@ set scan_band 10.0
 set sync_first_stage first_stage
 set sync_second_stage second_stage
 
+# Spare cells
+# Tied-off groups for metal-only fixes, about 1% of the level's cells, kept
+# this many um from macros and blocks.
+set spare_fraction 0.01
+set spare_keepout 3.0
+
 # Placement
 # Slew repair keeps this many percent in hand for the routed wires.
 set repair_slew_margin 15
