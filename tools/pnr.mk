@@ -13,7 +13,8 @@ layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
 .SECONDEXPANSION:
 
 $(BUILD)/%/1_floorplan.odb $(BUILD)/%/1_floorplan.def: $$(LAYOUT_NETLIST_$$*) $$(LAYOUT_LEFS_$$*) $$(LAYOUT_LIBS_$$*) \
-    flow/common/setup.tcl flow/common/floorplan.tcl flow/$$*/settings.tcl flow/$$*/floorplan.tcl flow/$$*/pdn.tcl
+    flow/common/setup.tcl flow/common/floorplan.tcl flow/$$*/settings.tcl flow/$$*/floorplan.tcl flow/$$*/pdn.tcl \
+    flow/$$*/pins.tcl
 	$(call layout_stage,$*,common/floorplan.tcl)
 
 $(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb flow/common/scan_swap.tcl
@@ -25,7 +26,10 @@ $(BUILD)/%/3_global_place.odb: $(BUILD)/%/2_scan.odb flow/common/global_place.tc
 $(BUILD)/%/4_stitch.odb: $(BUILD)/%/3_global_place.odb flow/common/scan_stitch.tcl
 	$(call layout_stage,$*,common/scan_stitch.tcl)
 
-$(BUILD)/%/5_repair.odb: $(BUILD)/%/4_stitch.odb flow/common/repair.tcl
+$(BUILD)/%/4_spares.odb: $(BUILD)/%/4_stitch.odb flow/common/spares.tcl
+	$(call layout_stage,$*,common/spares.tcl)
+
+$(BUILD)/%/5_repair.odb: $(BUILD)/%/4_spares.odb flow/common/repair.tcl
 	$(call layout_stage,$*,common/repair.tcl)
 
 $(BUILD)/%/6_detail_place.odb $(BUILD)/%/6_detail_place.def: $(BUILD)/%/5_repair.odb flow/common/detail_place.tcl
