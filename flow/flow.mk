@@ -110,3 +110,21 @@ check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def $$(D
 LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 4_spares 5_repair 6_detail_place 7_cts 8_route 9_eco
 .SECONDARY: $(foreach level,cva_tile cva_top,$(foreach stage,$(LAYOUT_STAGES),\
   $(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).def))
+
+# Pictures of the 1.6 GHz closure: the tile placed and routed, the top routed
+GRADE_IMAGE_WIDTH := 800
+GRADE_IMAGES := doc/images/grade_tile_placed.png doc/images/grade_tile_routed.png doc/images/grade_top_routed.png
+GRADE_IMAGE_DEF_grade_tile_placed := $(BUILD)/cva_tile/6_detail_place.def
+GRADE_IMAGE_DEF_grade_tile_routed := $(BUILD)/cva_tile/9_eco.def
+GRADE_IMAGE_DEF_grade_top_routed := $(BUILD)/cva_top/9_eco.def
+GRADE_IMAGE_LEFS_grade_top_routed := $(LAYOUT_LEFS_cva_top)
+
+.PHONY: doc-images-grade
+doc-images-grade: $(GRADE_IMAGES)
+
+$(GRADE_IMAGES): doc/images/%.png: $$(GRADE_IMAGE_DEF_%) flow/common/image.tcl
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(GRADE_IMAGE_LEFS_$*)" \
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(GRADE_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/image.tcl > $(BUILD)/$*.image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*.image.log; exit 1; }
