@@ -166,7 +166,9 @@ module cva_top
   );
 
   // Pixel bus: cost port, distributor, then a stage at the west tiles and
-  // one at mid-spine before the east tiles
+  // one at mid-spine before the east tiles. Each tile takes its words from a
+  // pixel stage of its own at its pix_ ports, whose ready to the fork is a
+  // flop, so a tile's pix_ready steers only the registers of its own stage.
   logic                     input_valid;
   logic [COST_W+3:0]        input_data;
   logic                     input_ready;
@@ -184,6 +186,8 @@ module cva_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic                     east_onward_unused;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [STRIPS-1:0]        fork_valid;
+  logic [STRIPS-1:0]        fork_ready;
   logic [STRIPS-1:0]        pix_valid;
   logic [COST_W-1:0]        pix_data [STRIPS];
   logic [STRIPS-1:0]        pix_ready;
@@ -229,22 +233,16 @@ module cva_top
   );
 
   cva_pixel_fork u_west_fork (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
     .in_valid     (west_valid),
-    .in_data      (west_data[COST_W-1:0]),
     .in_local     (west_data[COST_W+1:COST_W]),
     .in_onward    (west_data[COST_W+2] | west_data[COST_W+3]),
     .in_ready     (west_ready),
     .onward_valid (onward_valid),
     .onward_ready (onward_ready),
-    .pix_a_valid  (pix_valid[0]),
-    .pix_a_data   (pix_data[0]),
-    .pix_a_ready  (pix_ready[0]),
-    .pix_b_valid  (pix_valid[1]),
-    .pix_b_data   (pix_data[1]),
-    .pix_b_ready  (pix_ready[1])
+    .tile_a_valid (fork_valid[0]),
+    .tile_a_ready (fork_ready[0]),
+    .tile_b_valid (fork_valid[1]),
+    .tile_b_ready (fork_ready[1])
   );
 
   cva_pipe_stage #(
@@ -262,22 +260,16 @@ module cva_top
   );
 
   cva_pixel_fork u_east_fork (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
     .in_valid     (east_valid),
-    .in_data      (east_data[COST_W-1:0]),
     .in_local     (east_data[COST_W+1:COST_W]),
     .in_onward    (1'b0),
     .in_ready     (east_ready),
     .onward_valid (east_onward_unused),
     .onward_ready (1'b1),
-    .pix_a_valid  (pix_valid[2]),
-    .pix_a_data   (pix_data[2]),
-    .pix_a_ready  (pix_ready[2]),
-    .pix_b_valid  (pix_valid[3]),
-    .pix_b_data   (pix_data[3]),
-    .pix_b_ready  (pix_ready[3])
+    .tile_a_valid (fork_valid[2]),
+    .tile_a_ready (fork_ready[2]),
+    .tile_b_valid (fork_valid[3]),
+    .tile_b_ready (fork_ready[3])
   );
 
   // Tiles, their control registers and result registers
@@ -314,6 +306,20 @@ module cva_top
     .ctl_rows      (tile_ctl_rows[0]),
     .ctl_shift     (tile_ctl_shift[0]),
     .ctl_busy      (tile_ctl_busy[0])
+  );
+
+  cva_pipe_stage #(
+    .WIDTH (COST_W)
+  ) u_pixel_stage0 (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .in_valid  (fork_valid[0]),
+    .in_data   (west_data[COST_W-1:0]),
+    .in_ready  (fork_ready[0]),
+    .out_valid (pix_valid[0]),
+    .out_data  (pix_data[0]),
+    .out_ready (pix_ready[0])
   );
 
   cva_tile u_tile0 (
@@ -371,6 +377,20 @@ module cva_top
     .ctl_busy      (tile_ctl_busy[1])
   );
 
+  cva_pipe_stage #(
+    .WIDTH (COST_W)
+  ) u_pixel_stage1 (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .in_valid  (fork_valid[1]),
+    .in_data   (west_data[COST_W-1:0]),
+    .in_ready  (fork_ready[1]),
+    .out_valid (pix_valid[1]),
+    .out_data  (pix_data[1]),
+    .out_ready (pix_ready[1])
+  );
+
   cva_tile u_tile1 (
     .clk        (clk),
     .rst_n      (tile_rst_n[1]),
@@ -426,6 +446,20 @@ module cva_top
     .ctl_busy      (tile_ctl_busy[2])
   );
 
+  cva_pipe_stage #(
+    .WIDTH (COST_W)
+  ) u_pixel_stage2 (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .in_valid  (fork_valid[2]),
+    .in_data   (east_data[COST_W-1:0]),
+    .in_ready  (fork_ready[2]),
+    .out_valid (pix_valid[2]),
+    .out_data  (pix_data[2]),
+    .out_ready (pix_ready[2])
+  );
+
   cva_tile u_tile2 (
     .clk        (clk),
     .rst_n      (tile_rst_n[2]),
@@ -479,6 +513,20 @@ module cva_top
     .ctl_rows      (tile_ctl_rows[3]),
     .ctl_shift     (tile_ctl_shift[3]),
     .ctl_busy      (tile_ctl_busy[3])
+  );
+
+  cva_pipe_stage #(
+    .WIDTH (COST_W)
+  ) u_pixel_stage3 (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .in_valid  (fork_valid[3]),
+    .in_data   (east_data[COST_W-1:0]),
+    .in_ready  (fork_ready[3]),
+    .out_valid (pix_valid[3]),
+    .out_data  (pix_data[3]),
+    .out_ready (pix_ready[3])
   );
 
   cva_tile u_tile3 (
