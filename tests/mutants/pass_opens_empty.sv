@@ -227,9 +227,11 @@ module pass_opens_empty_claim (
   assign east_entry = (west_position < EAST_FIRST) ? EAST_FIRST : west_position;
 
   // Rows and columns loaded for tiles 2 and 3, counted at the east fork and
-  // at the tile registers
+  // at the pixel stages
   logic [9:0] sent_rows [2:3];
   logic [8:0] sent_column [2:3];
+  logic [1:0] stage_count [2:3];
+  logic [9:0] held [2:3];
   logic [9:0] held_rows [2:3];
   logic [8:0] held_column [2:3];
 
@@ -238,9 +240,13 @@ module pass_opens_empty_claim (
   assign sent_rows[3] = east_row;
   assign sent_column[3] = (east_position >= 11'd960) ? 9'(east_position - 11'd960) : '0;
 
+  assign stage_count[2] = 2'(u_pixel_stage2.main_valid) + 2'(u_pixel_stage2.skid_valid);
+  assign stage_count[3] = 2'(u_pixel_stage3.main_valid) + 2'(u_pixel_stage3.skid_valid);
+
   for (genvar k = 2; k < 4; k++) begin : g_held
-    assign held_rows[k] = taken_rows[k] + 10'(pix_valid[k] && taken_column[k] == 9'd321);
-    assign held_column[k] = (pix_valid[k] && taken_column[k] == 9'd321) ? '0 : taken_column[k] + 9'(pix_valid[k]);
+    assign held[k] = 10'(taken_column[k]) + 10'(stage_count[k]);
+    assign held_rows[k] = taken_rows[k] + 10'(held[k] >= 10'd322);
+    assign held_column[k] = (held[k] >= 10'd322) ? 9'(held[k] - 10'd322) : 9'(held[k]);
   end
 
   // The bus as west_onward_stuck assumes it at a pass start
@@ -268,7 +274,8 @@ module pass_opens_empty_claim (
       else if (warm == 2'd1)
         assert (u_frame_control.state == IDLE || u_frame_control.broadcast_start);
       assert (bus_empty && !u_cost_input.skid_valid && !u_cost_input.cost_ready);
-      assert (!u_distributor.u_stage.skid_valid && !u_west_stage.skid_valid && !u_east_stage.skid_valid);
+      assert (!u_distributor.u_stage.skid_valid && !u_west_stage.skid_valid && !u_east_stage.skid_valid &&
+              !u_pixel_stage2.skid_valid && !u_pixel_stage3.skid_valid);
       assert (u_cost_input.row == '0 && u_cost_input.strip == '0 && u_cost_input.column == '0);
       assert (pass_rows == '0 && emitted == '0 && west_position == '0 && east_position == EAST_FIRST &&
               west_row == '0 && east_row == '0);
@@ -311,7 +318,8 @@ module pass_opens_empty_claim (
       // whole of the last pass
       if (u_frame_control.state != RUN || tile_start) begin
         assert (bus_empty && !u_cost_input.skid_valid);
-        assert (!u_distributor.u_stage.skid_valid && !u_west_stage.skid_valid && !u_east_stage.skid_valid);
+        assert (!u_distributor.u_stage.skid_valid && !u_west_stage.skid_valid && !u_east_stage.skid_valid &&
+              !u_pixel_stage2.skid_valid && !u_pixel_stage3.skid_valid);
         assert (u_cost_input.row == pass_rows && emitted == '0 && west_position == '0 &&
                 east_position == EAST_FIRST && west_row == pass_rows && east_row == pass_rows);
         for (int k = 2; k < 4; k++)
@@ -403,6 +411,10 @@ module pass_opens_empty_claim (
       assert (u_distributor.u_stage.main_valid || !u_distributor.u_stage.skid_valid);
       assert (u_west_stage.main_valid || !u_west_stage.skid_valid);
       assert (u_east_stage.main_valid || !u_east_stage.skid_valid);
+      assert (u_pixel_stage2.ready_q == !u_pixel_stage2.skid_valid);
+      assert (u_pixel_stage3.ready_q == !u_pixel_stage3.skid_valid);
+      assert (u_pixel_stage2.main_valid || !u_pixel_stage2.skid_valid);
+      assert (u_pixel_stage3.main_valid || !u_pixel_stage3.skid_valid);
     end
   end
 

@@ -10,6 +10,7 @@ module west_onward_stuck_claim (
   input logic [3:0]   pix_valid,
   input logic [263:0] pix_data [4],
   input logic [3:0]   pix_ready,
+  input logic [3:0]   fork_ready,
   input logic         west_valid,
   input logic         west_ready,
   input logic [267:0] west_data,
@@ -128,26 +129,22 @@ module west_onward_stuck_claim (
   logic [265:0]       stuck_east_data;
   logic               stuck_east_ready;
   logic               stuck_east_unused;
+  logic [3:0]         stuck_fork_valid;
+  logic [3:0]         stuck_fork_ready;
   logic [3:0]         stuck_pix_valid;
   logic [263:0]       stuck_pix_data [4];
 
   cva_pixel_fork u_west_fork_stuck (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
     .in_valid     (west_valid),
-    .in_data      (west_data[263:0]),
     .in_local     (west_data[265:264]),
     .in_onward    (1'b1),
     .in_ready     (stuck_west_ready),
     .onward_valid (stuck_onward_valid),
     .onward_ready (stuck_onward_ready),
-    .pix_a_valid  (stuck_pix_valid[0]),
-    .pix_a_data   (stuck_pix_data[0]),
-    .pix_a_ready  (pix_ready[0]),
-    .pix_b_valid  (stuck_pix_valid[1]),
-    .pix_b_data   (stuck_pix_data[1]),
-    .pix_b_ready  (pix_ready[1])
+    .tile_a_valid (stuck_fork_valid[0]),
+    .tile_a_ready (stuck_fork_ready[0]),
+    .tile_b_valid (stuck_fork_valid[1]),
+    .tile_b_ready (stuck_fork_ready[1])
   );
 
   cva_pipe_stage #(
@@ -165,23 +162,33 @@ module west_onward_stuck_claim (
   );
 
   cva_pixel_fork u_east_fork_stuck (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
     .in_valid     (stuck_east_valid),
-    .in_data      (stuck_east_data[263:0]),
     .in_local     (stuck_east_data[265:264]),
     .in_onward    (1'b0),
     .in_ready     (stuck_east_ready),
     .onward_valid (stuck_east_unused),
     .onward_ready (1'b1),
-    .pix_a_valid  (stuck_pix_valid[2]),
-    .pix_a_data   (stuck_pix_data[2]),
-    .pix_a_ready  (pix_ready[2]),
-    .pix_b_valid  (stuck_pix_valid[3]),
-    .pix_b_data   (stuck_pix_data[3]),
-    .pix_b_ready  (pix_ready[3])
+    .tile_a_valid (stuck_fork_valid[2]),
+    .tile_a_ready (stuck_fork_ready[2]),
+    .tile_b_valid (stuck_fork_valid[3]),
+    .tile_b_ready (stuck_fork_ready[3])
   );
+
+  for (genvar k = 0; k < 4; k++) begin : g_stuck
+    cva_pipe_stage #(
+      .WIDTH (264)
+    ) u_pixel_stage (
+      .clk       (clk),
+      .reset     (core_reset),
+      .scan_en   (scan_en),
+      .in_valid  (stuck_fork_valid[k]),
+      .in_data   ((k < 2) ? west_data[263:0] : stuck_east_data[263:0]),
+      .in_ready  (stuck_fork_ready[k]),
+      .out_valid (stuck_pix_valid[k]),
+      .out_data  (stuck_pix_data[k]),
+      .out_ready (pix_ready[k])
+    );
+  end
 
   // Positions held in each stage
   logic [10:0] cost_next;
@@ -193,6 +200,7 @@ module west_onward_stuck_claim (
   logic [1:0]  east_count;
   logic [10:0] spread_head;
   logic [10:0] east_entry;
+  logic [1:0]  stage_count [2:3];
   logic [8:0]  sent [2:3];
   logic [9:0]  held [2:3];
 
@@ -207,8 +215,10 @@ module west_onward_stuck_claim (
   assign east_entry = (west_position < EAST_FIRST) ? EAST_FIRST : west_position;
   assign sent[2] = (east_position <= 11'd961) ? 9'(east_position - EAST_FIRST) : '0;
   assign sent[3] = (east_position >= 11'd960) ? 9'(east_position - 11'd960) : '0;
-  assign held[2] = 10'(taken[2]) + 10'(pix_valid[2]);
-  assign held[3] = 10'(taken[3]) + 10'(pix_valid[3]);
+  assign stage_count[2] = 2'(u_pixel_stage2.main_valid) + 2'(u_pixel_stage2.skid_valid);
+  assign stage_count[3] = 2'(u_pixel_stage3.main_valid) + 2'(u_pixel_stage3.skid_valid);
+  assign held[2] = 10'(taken[2]) + 10'(stage_count[2]);
+  assign held[3] = 10'(taken[3]) + 10'(stage_count[3]);
 
   always_comb begin
     if (reset_seen && !core_reset) begin
@@ -234,6 +244,24 @@ module west_onward_stuck_claim (
         assert (u_east_stage_stuck.main_valid && u_east_stage_stuck.main_data == u_east_stage.main_data);
       else if (u_east_stage_stuck.main_valid)
         assert (u_east_stage_stuck.main_data[265:264] == 2'b00);
+
+      // The mutant's pixel stages hold the same words
+      assert (stuck_fork_ready == fork_ready);
+      for (int k = 0; k < 4; k++)
+        if (stuck_pix_valid[k])
+          assert (stuck_pix_data[k] == pix_data[k]);
+      assert (g_stuck[0].u_pixel_stage.skid_valid == u_pixel_stage0.skid_valid);
+      assert (g_stuck[1].u_pixel_stage.skid_valid == u_pixel_stage1.skid_valid);
+      assert (g_stuck[2].u_pixel_stage.skid_valid == u_pixel_stage2.skid_valid);
+      assert (g_stuck[3].u_pixel_stage.skid_valid == u_pixel_stage3.skid_valid);
+      if (u_pixel_stage0.skid_valid)
+        assert (g_stuck[0].u_pixel_stage.skid_data == u_pixel_stage0.skid_data);
+      if (u_pixel_stage1.skid_valid)
+        assert (g_stuck[1].u_pixel_stage.skid_data == u_pixel_stage1.skid_data);
+      if (u_pixel_stage2.skid_valid)
+        assert (g_stuck[2].u_pixel_stage.skid_data == u_pixel_stage2.skid_data);
+      if (u_pixel_stage3.skid_valid)
+        assert (g_stuck[3].u_pixel_stage.skid_data == u_pixel_stage3.skid_data);
 
       // Cost port
       assert (u_cost_input.column <= 9'd319);
@@ -279,14 +307,20 @@ module west_onward_stuck_claim (
         assert (u_east_stage.main_data[265:264] == mask(east_position)[3:2]);
       if (u_east_stage.skid_valid)
         assert (u_east_stage.skid_data[265:264] == mask(east_next(east_position))[3:2] &&
-                (east_position == 11'd640 || east_position == 11'd641 ||
-                 east_position == 11'd960 || east_position == 11'd961));
+                (east_position == 11'd641 || east_position == 11'd642 ||
+                 east_position == 11'd961 || east_position == 11'd962));
 
       // Tiles 2 and 3
       for (int k = 2; k < 4; k++) begin
         assert (taken[k] <= 9'd321);
-        assert ((held[k] == 10'd322 ? 9'd0 : 9'(held[k])) == sent[k]);
+        assert ((held[k] >= 10'd322 ? 9'(held[k] - 10'd322) : 9'(held[k])) == sent[k]);
       end
+
+      // A pixel stage fills only behind a word that its tile refuses
+      if (u_pixel_stage2.skid_valid)
+        assert (taken[2] == 9'd0 || taken[2] == 9'd321);
+      if (u_pixel_stage3.skid_valid)
+        assert (taken[3] == 9'd0 || taken[3] == 9'd321);
 
       // Skid entries
       assert (u_distributor.u_stage.ready_q == !u_distributor.u_stage.skid_valid);
@@ -295,6 +329,14 @@ module west_onward_stuck_claim (
       assert (u_distributor.u_stage.main_valid || !u_distributor.u_stage.skid_valid);
       assert (u_west_stage.main_valid || !u_west_stage.skid_valid);
       assert (u_east_stage.main_valid || !u_east_stage.skid_valid);
+      assert (u_pixel_stage0.ready_q == !u_pixel_stage0.skid_valid);
+      assert (u_pixel_stage1.ready_q == !u_pixel_stage1.skid_valid);
+      assert (u_pixel_stage2.ready_q == !u_pixel_stage2.skid_valid);
+      assert (u_pixel_stage3.ready_q == !u_pixel_stage3.skid_valid);
+      assert (u_pixel_stage0.main_valid || !u_pixel_stage0.skid_valid);
+      assert (u_pixel_stage1.main_valid || !u_pixel_stage1.skid_valid);
+      assert (u_pixel_stage2.main_valid || !u_pixel_stage2.skid_valid);
+      assert (u_pixel_stage3.main_valid || !u_pixel_stage3.skid_valid);
     end
   end
 
@@ -309,6 +351,7 @@ bind cva_top west_onward_stuck_claim u_claim (
   .pix_valid  (pix_valid),
   .pix_data   (pix_data),
   .pix_ready  (pix_ready),
+  .fork_ready (fork_ready),
   .west_valid (west_valid),
   .west_ready (west_ready),
   .west_data  (west_data),
