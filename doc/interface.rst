@@ -441,6 +441,10 @@ scan_out     out  8     chain outputs
 
 Both sides of every tile port are registered, except that res_ready steers
 the tile's result FIFO in the same cycle. The top drives it from a register.
+In the same way pix_ready steers, in the same cycle, the top's pixel stage
+that drives the tile's pix_ ports. That stage holds two words, and its ready
+towards the pixel bus is a register, so a tile's pix_ready reaches only its
+own stage and never the bus forks on the spine.
 A pass begins with a one-cycle ctl_start while ctl_busy is low. It swaps the
 tile's two kernel SRAMs, so that the layer written since the last ctl_start
 becomes the current one. ctl_busy
