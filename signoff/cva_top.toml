@@ -165,9 +165,17 @@ says = "not proved: read_layer_follows fails"
 # tile start rests on the tiles' count of results. The tile's claims are in
 # cva_tile.toml; each proof fails on a fault planted against it.
 [[fault]]
-patch = "tests/mutants/faults/fork_waits_both.patch"
+patch = "tests/mutants/faults/fork_offers_held.patch"
 command = "tests/mutants/prove_invariant.sh cva_top tests/mutants/west_onward_stuck.sv 8 pix_ready pass_open frame_rows"
 says = "not proved: the induction step of west_onward_stuck fails"
+
+# Mutant 26 of the top sends a word on past a full east stage. The locked
+# bench's frames never fill that stage, so the pixel bus bench, whose tiles
+# refuse for long runs, answers it.
+[[fault]]
+patch = "tests/mutants/onward_ready_ignored.patch"
+command = "tests/bench/run.sh cva_top cva_pixel_bus_tb tests/bench/cva_pixel_bus_tb.sv +test=open '+test=stalls +seed=1' '+test=long_stalls +seed=2'"
+says = "FAIL  +test=stalls"
 
 [[fault]]
 patch = "tests/mutants/faults/pass_end_held.patch"
