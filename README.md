@@ -200,6 +200,7 @@ RTL and runs the copy check; then the mutant proofs. `.ci/run` in a clean clone 
 | `make revision-paths`, `make spare-tables` | the hclk paths through the metal change before and after, and the spare tables of the integration notes |
 | `make long-bench` | a whole 1280x800 frame through the top's RTL against the model, outside CI (in the copy for 1.2: `make -C build/round BUILD=build long-bench`) |
 | `make mutant-proofs` | the proofs that four surviving mutants change no output |
+| `make grade-timing` | setup at SS and hold at FF of release 1.3's routed tile, top and flat netlist at another core period (`GRADE_PERIOD`, 625 ps by default), by register class. It reads a release-1.3 build folder at build/release-1.3 and fails if a file is missing |
 | `make power-breakdown` | sign-off's power of each level by group, unit and register group, with the SRAM clock edges a pixel against the least the data flow needs |
 | `make power-tile STAGE=6_detail_place` | the flow's own power estimate of a saved stage, from a gate-level run of its netlist on the workload (also `power-top`, and `power-record` for the committed record) |
 | `make doc-images doc-images-revision` | the pictures in this file |
