@@ -96,4 +96,7 @@ rc13          cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653
 release-1.3   cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.3.rst
 release-1.3   cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.3.rst
 release-1.3   cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      release-1.3.rst
+grade-timing  cva_tile timing 625 ps  -49.5   -2925 +6.8  n/a      n/a     n/a      grade-timing.rst
+grade-timing  cva_top  timing 625 ps  -45.6   -481  +6.3  n/a      n/a     n/a      grade-timing.rst
+grade-timing  cva_top  flat, 625 ps   -49.6   -12k  +6.3  n/a      n/a     n/a      grade-timing.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
