@@ -179,7 +179,7 @@ Clocks and resets
 =========== ====== ========== ==========================================
 Clock       Port   Period     Domain
 =========== ====== ========== ==========================================
-clk         clk    689.66 ps  tiles, spine, cost and output ports
+clk         clk    625 ps     tiles, spine, cost and output ports
 hclk        hclk   2857.2 ps  AHB-Lite slave and registers
 shift       both   10 ns      scan shift, both clocks from the tester
 =========== ====== ========== ==========================================
@@ -204,7 +204,8 @@ each new request. A reset of either side therefore leaves no edge behind: a
 request may be lost, but never repeated or invented. The core's busy flag,
 its reset state and the held kernel set reach the fabric through
 synchronizers. Every crossing path is bounded by set_max_delay of one core
-period (689.66 ps) with the hold check removed, and so is rst_n.
+period (625 ps from release 2.0, 689.66 ps before) with the hold check
+removed, and so is rst_n.
 
 Modes and scan
 --------------
@@ -232,6 +233,9 @@ mode's room (5.5 ns), because scan_en never switches while the core clock
 runs, and their hold stays timed. Release 1.1's constraint files are
 unchanged, so its tile saw these arcs only at the top. One earlier layout
 (run power-1) missed the top's budget there by 122 ps.
+From release 2.0 the tile's functional constraints free scan_en themselves,
+so the layout's repair sees the same arcs as sign-off, and the chain ends
+get 300 ps outside the tile (the top measured 283 ps in release 1.3).
 
 Cell list
 ---------
@@ -247,7 +251,10 @@ at each level.
 Timing budgets
 --------------
 
-At the slow corner the core period is 689.66 ps, less 20 ps of setup
+Until release 1.3 the core period was 689.66 ps (1.45 GHz), and this
+section gives the budgets at that clock. Release 2.0's budgets at 625 ps
+are in its own section. At the slow corner the core period is 689.66 ps,
+less 20 ps of setup
 uncertainty, with 5% OCV on cells and nets. The SRAM views are typical only,
 so they are derated by 10%, and the 218 ps read access becomes 240 ps.
 
@@ -447,6 +454,10 @@ own wrappers. The kit ships no model for fakeram7_128x64, so we wrote one.
 Release 1.2: rounding as an ECO
 -------------------------------
 
+This section and the next describe releases 1.2 and 1.3 as they were
+built. Their patches, scripts and configurations are in the commits of those
+releases (runs/releases.rst), and main's build no longer includes them.
+
 Release 1.2 rounds half up in the requantizer instead of truncating (the
 formula is in doc/interface.rst). Release 1.1's layouts are signed off, so
 the change reaches them as an ECO. Release 1.1's RTL, constraints and flow
@@ -618,3 +629,124 @@ where it can is 21. The 1.3 patch gives the tile case ``tile_rows2`` a first
 pass at shift 21 whose sums hit exactly 2^20 and 2^20 - 1 (228 of each), and
 a planted fault that drops the round bit at shift 21 alone is caught by that
 case and by no case of 1.2. Shifts 8 to 20 still meet no sum at the half.
+
+Release 2.0: the 1.6 GHz grade
+-------------------------------
+
+Release 2.0 runs the core clock at 1.6 GHz (625 ps) at the slow corner and
+keeps every other requirement: the fabric clock and scan shift, the
+uncertainties, hold at the fast corner, the I/O budgets as absolute delays,
+the cell list, the SLVT share, the hold buffers, the drop and the tile
+outline. It is a drop-in for release 1.3. The function and the ID ("CVA2"),
+the ports, pins, pin order and outline of both levels, and the chain counts
+(8 a tile, 44 at the top) are 1.3's, so the SoC's floorplan, package and
+tester pin map stay. Inside the outlines everything is laid out anew from
+RTL, and the test patterns are generated again from 2.0's netlists, as for
+any new netlist. 2.0 replaces 1.3 for every later use.
+
+The root's RTL, model, cases and notes carry 1.2's rounding and 1.3's ID, so
+main builds the released function directly. The patches and scripts of the
+two ECOs, and the configurations that signed them off, stay in the commits of
+releases 1.2 and 1.3 (runs/releases.rst), from which ``make release-1.3``
+rebuilds them.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+A core path has 605 ps after the 20 ps of setup uncertainty, with the same
+5% OCV and the 10% derate on the SRAMs. Release 1.3's routed layouts, timed
+at 625 ps before any change (runs/grade-timing.rst), missed by up to
+49.6 ps, and 5,701 endpoints of the flat design came under +80 ps. The worst
+groups were the requantizer, the pixel forks' clock gates behind a tile's
+pix_ready, the soft-argmin's first sums, the accumulator and the lane
+products. Each got a stage or a layout change:
+
+======================== ============ ============================================
+Path at SS               1.3 at 625   2.0
+======================== ============ ============================================
+lane products            -21.3 ps     weights held as Booth digits, encoded a
+                                      cycle ahead in the kernel bank
+accumulator              -26.7 ps     sum of four products registered in front
+requantizer              -49.5 ps     a register between shift and saturate;
+                                      masks and shift loaded at pass start
+soft-argmin              -42.2 ps     the dividend's three-operand sum cut in
+                                      carry-save form; synthesis at 625 ps
+pix_ready to fork gates  -49.6 ps     a two-entry pixel stage at each tile port
+out_ready                -32.5 ps     out_ready only selects between two
+                                      precomputed next states
+gather                   +13.9 ps     layout only (below)
+tile chain ends          -18.9 ps     300 ps outside the tile instead of 350
+======================== ============ ============================================
+
+The gather path stays one cycle, and its selects and rotation were already
+registered one-hot a cycle ahead. At 1.0's first placement it read 239.8 ps
+of access, 325.4 ps through six x1 gates and 252.5 um of wire, and 29 ps of
+setup, about +11 ps at 625 ps with ideal clocks. Its levers are the layout's:
+the macro clock branch's lead, which the macro address, enable and
+write-data pins pay for (+65.8 ps in 1.3 at 625 ps), the drive and
+threshold of the six stages, and the wire from the far macro row. The gate
+for the layout is a placed gather slack of at least +15 ps.
+
+The port budgets stay absolute. The cost input keeps 255 ps outside and so
+350 ps inside. The result port and out_ready keep 275 ps outside, which
+leaves 330 ps. The tile's ports keep 220 ps outside, because the top's
+register, buffer, wire and skew do not shrink with the period (at most
+219 ps on kern_data in 1.3), and the tile keeps 385 ps. The tile's chain
+ends get 300 ps outside, from the 283 ps that the top spends on them at SS.
+Crossings between clk and hclk and the asynchronous rst_n keep set_max_delay
+of one core period, now 625 ps. One set of constraints per level and mode
+is read by synthesis, the layout's repair and sign-off alike, and the tile's
+functional mode frees scan_en there, as sign-off has done since 1.2.
+
+Pixel stages at the tile ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until 1.3 each fork reloaded a tile's pixel register in the cycle that the
+tile took a word, so the fork's clock gate enables and its ready to the bus
+waited on pix_ready from the far side of the spine. A registered copy of
+pix_ready would have sent a row's first word twice, and the locked tile
+testbench holds pix_ready to plain valid and ready. From 2.0 each tile has a
+two-entry pixel stage at the top, next to its pixel port, built from the
+existing pipe stage. Its ready to the fork is a register, so the forks wait
+only on registers, and a tile's pix_ready reaches only its own stage's
+enables and flags. The four stages add 1,064 flops to the top, about
+1,004 a core chain.
+
+Cell area of the tile
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 233.28 x 155.52 um = 36,280 um2, and the floorplan takes
+it as given. At 62% starting utilization it holds 22,493 um2 of cells and
+macros, so 4,917 um2 of synthesized cells beside the 17,576 um2 of macros.
+Release 1.3's first synthesis had 4,546 um2. The Booth digits cost about
+150 um2, so 2.0 also holds products in 15 bits (plus 127 x 128, which makes
+them non-negative) and shares one copy of the digits between two lanes.
+
+Power and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The power goals at the workload are 1.1's at the same energy a pixel. The
+SRAM allowance of the specification (35.4 mW a tile, 144.4 mW at the top)
+is fixed whatever the clock, and only the Liberty part scales by 1.6/1.45:
+
+===== ================= ================ ================
+Level SRAM allowance    Liberty part     goal at 1.6 GHz
+===== ================= ================ ================
+tile  35.4 mW           30.0 x 1.103     68.5 mW
+top   144.4 mW          125.6 x 1.103    283.0 mW
+===== ================= ================ ================
+
+The stages add latency but not cycles a pixel, which may be at most 13.60
+on the workload case and over a whole frame. At 13.60, three passes of
+1,024,000 pixels run at 1.6e9 / (13.60 x 3,072,000) = 38.3 frames/s.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/cva_tile.toml and signoff/cva_top.toml are 2.0's and include the
+same locked limits, whose core period of 689.66 ps is the longest allowed.
+Each adds a goal of at most 0.625 ns on period_ns, the power goal above,
+every planted fault of 1.3 and the fault of every mutant proof, and a
+[frozen] table against release 1.3's final DEF at that level that keeps
+ports, pins, pin order and outline. ``make signoff`` rebuilds 1.3 from its
+commit and checks its sums before it signs off.
