@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.68966,
-      "target_ns": 0.68966
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {

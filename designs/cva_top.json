@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.68966,
-      "target_ns": 0.68966
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "hclk",
