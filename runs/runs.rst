@@ -96,4 +96,15 @@ rc13          cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653
 release-1.3   cva_tile sign-off       +15.2   0     +6.8  n/a      0       5,610    release-1.3.rst
 release-1.3   cva_top  sign-off       +19.0   0     +6.3  n/a      0       5,653    release-1.3.rst
 release-1.3   cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a      release-1.3.rst
+grade-1       cva_tile synthesis      +4 est. 0     n/a   n/a      n/a     4,396    grade-1.6.rst
+grade-1       cva_top  synthesis      -7 est. n/a   n/a   n/a      n/a     4,231    grade-1.6.rst
+grade-1       cva_tile detailed place +30.4   0     n/a   2131 est n/a     5,519    grade-1.6.rst
+grade-1       cva_tile clock tree     +25.9   0     +8.4  n/a      n/a     5,713    grade-1.6.rst
+grade-1       cva_tile ECO            +32.8   0     +7.0  0        0       5,735    grade-1.6.rst
+grade-1       cva_top  detailed place +20.2   0     n/a   4 est.   n/a     5,358    grade-1.6.rst
+grade-1       cva_top  clock tree     -23.6   -254  +6.3  n/a      n/a     5,604    grade-1.6.rst
+grade-1       cva_top  ECO            +17.9   0     +6.3  0        0       5,662    grade-1.6.rst
+grade-1       cva_tile slack only     +32.8   0     +6.3  n/a      n/a     5,735    grade-1.6.rst
+grade-1       cva_top  slack only     +18.0   0     +6.3  n/a      n/a     5,662    grade-1.6.rst
+grade-1       cva_top  flat timing    +10.4   0     +6.3  n/a      n/a     n/a      grade-1.6.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

@@ -55,9 +55,9 @@ set supply_pin_length 0.544
 
 # Drop analysis
 # Data toggles at a fifth of the cycles, and every SRAM runs its clock on
-# each cycle (3.9 mW from its Liberty view at 1.45 GHz).
+# each cycle (4.3 mW from its Liberty view at 1.6 GHz).
 set ir_activity 0.2
-set macro_clock_power 3.9e-3
+set macro_clock_power 4.3e-3
 
 # Scan
 set scan_chains 8

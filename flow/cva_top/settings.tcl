@@ -46,13 +46,13 @@ set m9_strap_shifts {-6.0 0.0 6.0}
 
 # Drop analysis
 # Data toggles at a fifth of the cycles, and every SRAM runs its clock on
-# each cycle (3.9 mW from its Liberty view at 1.45 GHz).
+# each cycle (4.3 mW from its Liberty view at 1.6 GHz).
 set ir_activity 0.2
-set macro_clock_power 3.9e-3
+set macro_clock_power 4.3e-3
 # The bumps' feed points are those that sign-off takes, and each tile draws
-# its own sign-off power (70.8 mW).
+# its own sign-off power at 625 ps (62.3 mW, run grade-1).
 set bump_sources signoff/cva_top.bumps.toml
-set block_power {cva_tile 0.0708}
+set block_power {cva_tile 0.0623}
 
 # Scan
 set scan_domains {clk 11 hclk 1}
