@@ -165,11 +165,20 @@ sign-off static drop, VDD and VSS   0.52%, 0.84%            not run
 =================================== ======================= =======================
 
 Sign-off passed slack, electrical, clocks, sdc, constrained and exceptions
-at both levels (period_ns 0.625). The top is timed there by the tile's
-views; our flat timing of both levels passed, with its worst setup path from
+at both levels (period_ns 0.625), and placement, macros, grid and routing
+(antenna has no rules in the kit). The top is timed there by the tile's
+views. Our flat timing of both levels passed, with its worst setup path from
 u_tile3's pix_ready to the east fork's clock gate (+10.4 ps) and its worst
 hold in the top's result stages (+6.3 ps). The ECO stage found nothing to
 mend in setup and brought the routed hold at FF up to its 6 ps margin.
+
+Sign-off's early run passed on both placed DEFs. A copy of each
+configuration with a [frozen] table against release 1.3's final DEF,
+keeping ports, pins, pin_order and outline, passed at both levels. The
+tile's drc and lvs passed (the kit's DRC deck on 77 of 384 windows, with no
+marker outside the 13 rules that stock blocks break). The equivalence
+checker proved both routed netlists equal to the RTL with scan_en at 0,
+dropping only tap and spare cells.
 
 The flow's own drop analysis of the tile reads 1.06% on VSS, over the
 tile's 1.0% share, because it toggles every net at a fifth of the cycles and
@@ -189,8 +198,8 @@ signs off. The top's own analysis takes each tile at that 62.3 mW.
 Not checked
 -----------
 
-Sign-off's drc, lvs, frozen and equivalence checks were not run on these
-layouts, nor power and ir at the top. The committed configurations still run
+Sign-off's own equivalence checks (equiv, rtl) were not run on these
+layouts, nor drc, lvs, power and ir at the top. The committed configurations still run
 the workload at 689.66 ps, so their power check fails at 625 ps until the
 designs' clock follows. The pictures are drawn by ``make
 doc-images-grade``: doc/images/grade_tile_placed.png,
