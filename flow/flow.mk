@@ -97,14 +97,15 @@ pin-tables: $(DROP_IN_DEF_cva_tile) $(DROP_IN_DEF_cva_top) scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $(DROP_IN_DEF_cva_tile) --release 1.3 -o flow/cva_tile/pins.tcl
 	$(PYTHON) scripts/pin_table.py $(DROP_IN_DEF_cva_top) --release 1.3 -o flow/cva_top/pins.tcl
 
-# Floorplan and scan targets of the placed levels, and the drop-in's outline
-# and pins
+# Floorplan and scan targets of the placed levels, and the drop-in's pins.
+# The pins are held to the committed pin table, and also to release 1.3's
+# DEF wherever its rebuild has left one in the build folder.
 check-floorplan: check-floorplan-cva_tile check-floorplan-cva_top
 
-check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def $$(DROP_IN_DEF_$$*)
+check-floorplan-%: $(BUILD)/%/6_detail_place.def $(BUILD)/%/1_floorplan.def flow/%/pins.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level $* \
-	  --settings flow/$*/settings.tcl --floorplan $(BUILD)/$*/1_floorplan.def \
-	  --reference $(DROP_IN_DEF_$*) $(addprefix --lef ,$(LAYOUT_LEFS_$*)) $<
+	  --settings flow/$*/settings.tcl --floorplan $(BUILD)/$*/1_floorplan.def --pin-table flow/$*/pins.tcl \
+	  $(if $(wildcard $(DROP_IN_DEF_$*)),--reference $(DROP_IN_DEF_$*)) $(addprefix --lef ,$(LAYOUT_LEFS_$*)) $<
 
 # Every stage's database stays for the next run and for inspection.
 LAYOUT_STAGES := 1_floorplan 2_scan 3_global_place 4_stitch 4_spares 5_repair 6_detail_place 7_cts 8_route 9_eco

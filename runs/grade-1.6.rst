@@ -55,7 +55,9 @@ compares outline, pins and pin order with that DEF (``--reference``)::
   check_floorplan cva_top: reference: 730 pins, 0 moved, 728 signal pins in order on 4 edges
 
 It failed as it should on a copy of the reference with pix_data[0] moved by
-one M5 track. The reserved M6 tracks (810 of 810 blocked), M5 pins on the
+one M5 track. The same check also holds the pins to the committed table
+(``--pin-table``), so that it can run where release 1.3 has not been rebuilt,
+and failed on a copy of the table with clk moved by one track. The reserved M6 tracks (810 of 810 blocked), M5 pins on the
 spine edge, M6 supply pins and routing on M1 to M6 are checked as before.
 
 A spare stage after the chains are stitched (flow/common/spares.tcl, from

@@ -535,6 +535,34 @@ def check_layers(design, settings):
         fail(f"supply wires reach M{supply}, above {settings['top_supply_layer']}")
 
 
+def check_pin_table(design, path):
+    units = design["units"]
+    table = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\} "
+                             r"-pin_size \{(\S+) (\S+)\}", line)
+            if match:
+                name, layer, *numbers = match.groups()
+                table[name] = (layer, *(round(float(v) * units) for v in numbers))
+    if not table:
+        fail(f"no pins in {path}")
+        return
+    signal = {n for n, p in design["pins"].items() if p["use"] == "SIGNAL"}
+    for name in sorted(signal ^ set(table))[:5]:
+        fail(f"pin {name} is in only one of the layout and {path}")
+    moved = 0
+    for name in sorted(signal & set(table)):
+        layer, x, y, width, height = table[name]
+        shapes = design["pins"][name]["shapes"]
+        expected = (layer, x - width // 2, y - height // 2, x + width // 2, y + height // 2)
+        if len(shapes) != 1 or shapes[0] != expected:
+            moved += 1
+            if moved <= 5:
+                fail(f"pin {name} is {shapes[:1]}, the pin table has {[expected]}")
+    note(f"pin table: {len(table)} pins, {moved} moved")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="DEF of the placed level")
@@ -543,6 +571,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block placed in the level")
     parser.add_argument("--reference", help="DEF of the released layout whose outline and pins are kept")
+    parser.add_argument("--pin-table", help="place_pin commands that the pins must follow")
     arguments = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
@@ -550,7 +579,8 @@ def main():
     lefs += [f"{platform}/lef/fakeram_256x64.lef", f"{platform}/lef/fakeram7_128x64.lef"] + arguments.lef
     for path in lefs + [arguments.placed, arguments.settings] + (
             [arguments.floorplan] if arguments.floorplan else []) + (
-            [arguments.reference] if arguments.reference else []):
+            [arguments.reference] if arguments.reference else []) + (
+            [arguments.pin_table] if arguments.pin_table else []):
         if not os.path.exists(path):
             raise SystemExit(f"FAIL missing {path}")
     macros = read_lefs(lefs)
@@ -589,6 +619,8 @@ def main():
         check_keepouts(placed, macros, blocks, round(float(settings["macro_halo"]) * placed["units"]))
     check_chains(placed, macros, settings)
     check_layers(placed, settings)
+    if arguments.pin_table:
+        check_pin_table(placed, arguments.pin_table)
     if arguments.reference:
         check_reference(placed, read_def(arguments.reference))
 
