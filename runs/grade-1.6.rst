@@ -56,9 +56,10 @@ compares outline, pins and pin order with that DEF (``--reference``)::
 
 It failed as it should on a copy of the reference with pix_data[0] moved by
 one M5 track. The same check also holds the pins to the committed table
-(``--pin-table``), so that it can run where release 1.3 has not been rebuilt,
-and failed on a copy of the table with clk moved by one track. The reserved M6 tracks (810 of 810 blocked), M5 pins on the
-spine edge, M6 supply pins and routing on M1 to M6 are checked as before.
+(``--pin-table``), so that it can run where release 1.3 has not been
+rebuilt, and failed on a copy of the table with clk moved by one track. The
+reserved M6 tracks (810 of 810 blocked), M5 pins on the spine edge, M6
+supply pins and routing on M1 to M6 are checked as before.
 
 A spare stage after the chains are stitched (flow/common/spares.tcl, from
 release 1.2's ECO script) puts 1% of each level's cells down in tied-off
