@@ -99,4 +99,15 @@ release-1.3   cva_top  flat timing    +14.7   0     +6.3  n/a      n/a     n/a  
 grade-timing  cva_tile timing 625 ps  -49.5   -2925 +6.8  n/a      n/a     n/a      grade-timing.rst
 grade-timing  cva_top  timing 625 ps  -45.6   -481  +6.3  n/a      n/a     n/a      grade-timing.rst
 grade-timing  cva_top  flat, 625 ps   -49.6   -12k  +6.3  n/a      n/a     n/a      grade-timing.rst
+grade-1       cva_tile synthesis      +4 est. 0     n/a   n/a      n/a     4,396    grade-1.6.rst
+grade-1       cva_top  synthesis      -7 est. n/a   n/a   n/a      n/a     4,231    grade-1.6.rst
+grade-1       cva_tile detailed place +30.4   0     n/a   2131 est n/a     5,519    grade-1.6.rst
+grade-1       cva_tile clock tree     +25.9   0     +8.4  n/a      n/a     5,713    grade-1.6.rst
+grade-1       cva_tile ECO            +32.8   0     +7.0  0        0       5,735    grade-1.6.rst
+grade-1       cva_top  detailed place +20.2   0     n/a   4 est.   n/a     5,358    grade-1.6.rst
+grade-1       cva_top  clock tree     -23.6   -254  +6.3  n/a      n/a     5,604    grade-1.6.rst
+grade-1       cva_top  ECO            +17.9   0     +6.3  0        0       5,662    grade-1.6.rst
+grade-1       cva_tile slack only     +32.8   0     +6.3  n/a      n/a     5,735    grade-1.6.rst
+grade-1       cva_top  slack only     +18.0   0     +6.3  n/a      n/a     5,662    grade-1.6.rst
+grade-1       cva_top  flat timing    +10.4   0     +6.3  n/a      n/a     n/a      grade-1.6.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
