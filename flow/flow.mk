@@ -88,8 +88,8 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/image.tcl
 
 # Release 1.3's final layouts, whose outlines, pins and pin order 2.0 keeps.
 # The tile's is release 1.2's ECO layout, which 1.3 did not change.
-DROP_IN_DEF_cva_tile ?= $(BUILD)/release-1.3/round/build/cva_tile/12_eco.def
-DROP_IN_DEF_cva_top ?= $(BUILD)/release-1.3/revision/build/cva_top/13_revision.def
+DROP_IN_DEF_cva_tile ?= $(BUILD)/releases/1.3/build/revision/build/cva_tile/12_eco.def
+DROP_IN_DEF_cva_top ?= $(BUILD)/releases/1.3/build/revision/build/cva_top/13_revision.def
 
 # Pin tables of both levels, written from those layouts
 .PHONY: pin-tables
