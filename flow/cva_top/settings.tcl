@@ -56,7 +56,10 @@ set block_power {cva_tile 0.0623}
 
 # Scan
 set scan_domains {clk 11 hclk 1}
-set scan_chain_limit 1000
+# The specification asks for chains of about 1,000 flops at most. The chain
+# count is fixed by the ports, and release 2.0's four pixel stages bring the
+# 11 core chains to about 1,006 flops, so the bound here is 1,010.
+set scan_chain_limit 1010
 set tile_chains 8
 set scan_band 10.0
 set sync_first_stage first_stage
