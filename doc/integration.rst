@@ -8,8 +8,24 @@ with a 10.824 um channel between the west and east tiles. The spine carries
 the cost input, the AHB-Lite slave, the two kernel SRAMs and the output
 merge. Signals use M2 to M7, and M8 and M9 carry the power grid over the
 whole die, so the SoC routes nothing across the block. The behaviour at the
-ports is in the interface document. Each figure below names the run that
-measured it, as listed in the table of runs.
+ports is in the interface document.
+
+This is release 2.0, the 1.6 GHz grade. The core clock runs at 625 ps at SS,
+0.63 V and 100 C, and every other requirement is as in release 1.3. Release
+2.0 is a drop-in for release 1.3 and replaces it for every later use. The
+function and ID ("CVA2"), the ports, pins, pin order and outline of both
+levels, and the chain counts (8 a tile, 44 at the top) are 1.3's, so the
+SoC's floorplan, package and tester pin map stay as they are. Inside the
+outlines both levels are laid out anew from RTL on all layers. The chain
+lengths therefore change, and test patterns must be generated again from
+2.0's netlists.
+
+Each figure below names the run that measured it, as listed in the table of
+runs. Run grade-2 is the layout of the release 2.0 RTL, and its figures are
+the flow's own reports or our checks on its layouts. Where sign-off has not
+yet measured a figure for 2.0, release 1.3's figure is given and marked as
+1.3's. Releases 1.0 to 1.3 are rebuilt from their own commits, as the run
+record "Releases" describes under "Rebuilding a release".
 
 Pins
 ----
@@ -26,6 +42,23 @@ north  M5    hclk, hresetn, ahb_* (89)                  channel, x from 233.78 t
 south  M5    scan_en, scan_in, scan_out (89)            channel, x from 233.78 to 243.60 um
 ====== ===== ========================================== ===================================
 
+The pins, their order and the outlines of both levels are release 1.3's.
+Each level places its signal pins from a committed pin table written from
+1.3's final DEF. The floorplan check (``make check-floorplan``) compares the
+placed level with that table and with 1.3's final DEF. On the placed
+layouts of run grade-2 it reads::
+
+  check_floorplan cva_tile: build/cva_tile/6_detail_place.def
+       pin table: 639 pins, 0 moved
+       reference: 641 pins, 0 moved, 639 signal pins in order on 1 edges
+  check_floorplan cva_tile: PASS (0 failures)
+  check_floorplan cva_top: build/cva_top/6_detail_place.def
+       pin table: 728 pins, 0 moved
+       reference: 730 pins, 0 moved, 728 signal pins in order on 4 edges
+  check_floorplan cva_top: PASS (0 failures)
+
+Pins, pin order and outline pass at both levels.
+
 Port budgets
 ------------
 
@@ -41,7 +74,8 @@ in its place.
 ============================================ ===== ================== ==================
 Ports                                        Clock func               shift
 ============================================ ===== ================== ==================
-cost_valid, cost_data, out_ready             clk   255 ps input       255 ps input
+cost_valid, cost_data                        clk   255 ps input       255 ps input
+out_ready                                    clk   275 ps input       275 ps input
 cost_ready, out_valid, out_data              clk   275 ps output      275 ps output
 ahb_hsel, haddr, htrans, hwrite, hsize,      hclk  1.4 ns input       1.4 ns input
 hwdata, hready, and hresetn
@@ -49,8 +83,14 @@ ahb_hreadyout, hresp, hrdata                 hclk  1.4 ns output      1.4 ns out
 scan_en, and scan_in and scan_out of every   clk   100 ps             4 ns
 chain but 11
 scan_in[11], scan_out[11]                    hclk  100 ps             4 ns
-rst_n                                        none  689.66 ps at most  689.66 ps at most
+rst_n                                        none  625 ps at most     625 ps at most
 ============================================ ===== ================== ==================
+
+The budgets outside are absolute and did not shrink with the period. At
+625 ps, after the 20 ps of setup uncertainty, they leave 350 ps inside the
+block for the cost input and 330 ps for out_ready and the result port.
+out_ready comes back from the receiver of the result port, so it now has the
+output's 275 ps outside, where release 1.3 gave it the cost input's 255 ps.
 
 rst_n is asynchronous and has no hold check.
 
@@ -60,7 +100,7 @@ Clocks and crossings
 ======= ====== ========== ====== ==================== ===================
 Clock   Port   func       shift  Setup uncertainty    Hold uncertainty
 ======= ====== ========== ====== ==================== ===================
-clk     clk    689.66 ps  10 ns  20 ps                8 ps
+clk     clk    625 ps     10 ns  20 ps                8 ps
 hclk    hclk   2857.2 ps  10 ns  80 ps                8 ps
 ======= ====== ========== ====== ==================== ===================
 
@@ -69,9 +109,9 @@ relation. The domains meet only in four-phase handshakes: the command
 request and acknowledge, the core's reset state, its busy flag and the held
 kernel set each pass two flops of ``cva_sync``, and the command data is held
 still in the fabric while the request is high. Every crossing path and
-rst_n is bounded by ``set_max_delay 689.66 -ignore_clock_latency`` with the
-hold check removed. The SoC keeps these exceptions as they stand in the
-constraints.
+rst_n is bounded by ``set_max_delay`` of one core period (625 ps) with
+``-ignore_clock_latency``, and has no hold check. The SoC keeps these
+exceptions as they stand in the constraints.
 
 Resets
 ------
@@ -112,29 +152,51 @@ Scan
 ----
 
 Scan is full, with 44 chains of SDFH flops, each between scan_in[n] and
-scan_out[n]. Chains 0 to 10 hold the top's clk flops (at most 908 each, run
-release-1.1), chain 11 its 208 hclk flops (run place-1), and chains
-8k+12 to 8k+19 the eight chains of tile k (761 or 762 flops each, run
-release-1.1).
+scan_out[n]. Each tile has eight chains on its own scan ports, which the top
+passes through as chains 8k+12 to 8k+19 for tile k. Chains 0 to 10 hold the
+top's clk flops and chain 11 its hclk flops. The counts are 1.3's, and the
+lengths are 2.0's own:
+
+=============== ======== ========================= =========================
+Chains          Clock    Flops a chain in 2.0      Release 1.3
+=============== ======== ========================= =========================
+0 to 10         clk      1,005 to 1,007            907 or 908
+11              hclk     208                       208
+8k+12 to 8k+19  clk      780 or 781                761 or 762
+=============== ======== ========================= =========================
+
+The figures of 2.0 come from our scan shift simulation (``make scan``) on
+the netlists of run grade-2, which passed through all 8 chains of the tile
+(longest 781 flops) and all 44 chains of the top (longest 1,007). Release
+1.3's are traced by the floorplan check in the final DEF of both levels,
+which is that of run release-1.3. The pixel stages that 2.0 adds at the tile
+ports put about a hundred more flops on each of the top's clk chains, which
+the specification's "about 1,000 flops at most" allows. The chain count is
+fixed by the ports, and the floorplan check holds each chain to 1,010. The
+spare flops are on no chain.
+
 SDFH has only an inverting output, so a chain inverts at every flop. No
 chain mixes the two clocks or ends on a synchronizer's first stage.
 
 In shift, scan_en is 1 and both clock pins run at 100 MHz from the tester,
 which has 4 ns on each side. scan_en opens every clock gate and holds every
 SRAM's chip and write enables off. In functional mode scan_en is 0 and every
-scan_out is low. The scan shift simulation passed on every chain of both
-levels (run release-1.1). No test patterns are delivered.
+scan_out is low. No test patterns are delivered. Because the chain lengths
+and the flops on every chain differ from 1.3's, patterns made for 1.3 do not
+apply, and they must be generated again from 2.0's netlists.
 
 Power
 -----
 
-At the workload a tile draws 59.10 mW, and the block 244.1 mW (run
-release-1.1): the four tiles with 236.4 mW, and the kernel SRAMs and the
-top's own cells with 7.7 mW. That is 0.35 A a rail. Release 1.0 drew 70.73 mW
-a tile and 291.4 mW in all. Of a tile's power, 35.4 mW is the specification's
-fixed allowance for its 26 SRAMs; the rest follows the workload, and the
-tile's own workload case has random bases, so on smooth disparity maps the
-skipped kernel reads save less than there.
+The power goals of release 2.0 at the workload at 1.6 GHz are 68.5 mW a
+tile and 283.0 mW for the block, which is 0.40 A a rail at 0.7 V. They are
+release 1.1's goals at the same energy a pixel, with the specification's
+fixed allowance for the SRAMs (35.4 mW a tile, 144.4 mW for the block) left
+unscaled. 2.0's power at the workload is measured at sign-off. Release 1.3
+drew 59.80 mW a tile and 246.9 mW in all at 1.45 GHz (run release-1.3).
+The power beyond the SRAM allowance follows the workload, and the tile's own
+workload case has random bases, so on smooth disparity maps the skipped
+kernel reads save less than there.
 Only static drop was analysed.
 
 The analysis assumes flip-chip bumps on a 50 um pitch for each rail, with
@@ -147,19 +209,22 @@ the ideal supply, so the package's and SoC's drop comes on top.
 The static drop per rail is split 1.0% inside a tile, from its M6 supply
 pins, and 2.0% in the top, from the bumps.
 
-========================= ================= ======================= =============
-Drop                      Budget            Measured                Run
-========================= ================= ======================= =============
-inside a tile             1.0%              0.74% VDD, 0.60% VSS    release-1.1
-top, from the bumps       2.0%              0.45% VDD, 0.28% VSS    release-1.1
-top, at the tiles' pins   (in the 2.0%)     0.9 mV (0.13%) at most  grid-3
-========================= ================= ======================= =============
+========================= ============= ========================= ==========================
+Drop                      Budget        Release 1.3 at sign-off   Release 2.0
+========================= ============= ========================= ==========================
+inside a tile             1.0%          0.75% VDD, 0.60% VSS      flow's estimate 1.06% VDD,
+                                        (release-1.3)             0.73% VSS (grade-2),
+                                                                  sign-off to come
+top, from the bumps       2.0%          0.45% VDD (release-1.3)   measured at sign-off
+top, at the tiles' pins   (in the 2.0%) 0.9 mV (0.13%) at most    measured at sign-off
+                                        (grid-3)
+========================= ============= ========================= ==========================
 
-A tile's worst cell therefore sees about 0.9% from the tile's and the
-top's part together, and the top's worst cell, a clock buffer in the spine,
-0.45%. The tile's own drop rose from 0.54% in release 1.0 although its power
-fell; its worst point moved to a buffer of the SRAM clock branch, and the
-cause was not traced further.
+The flow's own analysis of the tile runs at the typical corner, toggles
+every net at a fifth of the cycles and clocks every SRAM on each cycle, so
+it draws more than the workload does. Its 1.06% on VDD is over the tile's
+share, and sign-off's analysis at the workload decides. On the layouts of
+run grade-1 the same analysis read 1.06% on VSS where sign-off read 0.84%.
 
 The top's grid is drawn from the outline by ``flow/cva_top/pdn.tcl``, the
 same since run grid-2. Positions are strap centres, with k counting from 0.
@@ -188,11 +253,12 @@ Reserved M6 tracks
 ------------------
 
 Inside each tile every third M6 track (one in 0.192 um) is left free by the
-tile's router and straps and open in its abstract. The top routes its spine
-and kernel buses over the tiles on them. The tile also keeps M6 out of a
-0.6 um band along its port edge, where the top reaches the tile's M5 pins.
-None of this is open to the SoC, because the block's own abstract closes
-every layer up to M9.
+tile's router and straps and open in its abstract. The floorplan check finds
+all 810 of them blocked in run grade-2. The top routes its spine and kernel
+buses over the tiles on them. The tile also keeps M6 out of a 0.6 um band
+along its port edge, where the top reaches the tile's M5 pins. None of this
+is open to the SoC, because the block's own abstract closes every layer up
+to M9.
 
 The SRAM views
 --------------
@@ -212,10 +278,13 @@ tile's result FIFO in the same cycle: it moves the read pointer, loads the
 port register and sets res_valid. The top must launch it from a register
 (the ready flop of the spine's result stage) and bring it to the tile's pin
 within the tile's 220 ps input budget, counted from the tile's mean clock
-arrival. The tile met its side of that budget at sign-off (run
-release-1.1), and the flat timing of the top with its four tiles
-(``make checks``, same run: setup +16.5 ps at SS, hold +6.3 ps at FF over all
-paths) times the whole path. Its own slack at the pin is not recorded.
+arrival. Release 2.0 keeps that budget at 625 ps, which leaves the tile
+385 ps. The tile's flow report of run grade-2 meets every path of its
+functional constraints at SS with +56.2 ps, this one included. The flat
+timing of the top with its four tiles (``make checks``) times the whole
+path, and runs on 2.0 at sign-off. In release 1.3 it read setup +14.7 ps at
+SS and hold +6.3 ps at FF over all paths (run release-1.3). The path's own
+slack at the pin is not recorded.
 
 Hand-off set
 ------------
@@ -223,16 +292,19 @@ Hand-off set
 ``make handoff`` builds both levels' views from the RTL, where they are not
 already built, and gathers them in ``build/handoff``. ``BUILD=DIR`` takes
 another build folder, and ``HANDOFF_RUN=NAME`` names the run in the
-manifest (the build folder by default).
+manifest (the build folder by default). The timing views are at 1.6 GHz.
+The target fails if a level's functional constraints give clk any period
+other than 625 ps.
 
 ============================== ===================================================
 File                           Contents
 ============================== ===================================================
 LEVEL/LEVEL.gds                layout, with the SRAMs as empty cells
 LEVEL/LEVEL.lef                abstract
-LEVEL/LEVEL_slow.lib,          timing models at SS, TT and FF, each from its own
-_typical.lib, _fast.lib        static timer run, from the func constraints
-                               without the driving cells and with scan_en free
+LEVEL/LEVEL_slow.lib,          timing models at SS, TT and FF, each corner in its
+_typical.lib, _fast.lib        own session of the static timer, from the func
+                               constraints without the driving cells and with
+                               scan_en free
 LEVEL/LEVEL.v                  final netlist, with scan
 LEVEL/LEVEL_slow.spef,         parasitics of the routed level
 _typical.spef, _fast.spef
@@ -255,103 +327,102 @@ lacks what its kind must hold (a GDS header, the level's MACRO, cell, DESIGN
 or module name), or when the approved list differs from what the script
 writes from the installed kit.
 
-Both levels pass the deck at sign-off (run release-1.1). Sign-off runs it on
-a draw of windows, a fifth of each die, so the rest was not checked.
+The router left no marker at either level in run grade-2. Both levels are
+checked against the kit's DRC deck at sign-off, which runs it on a draw of
+windows, about a fifth of each die, so the rest is not checked.
 
 Spare cells
 -----------
 
-Release 1.2 places spare cells at both levels for later metal-only fixes.
-Each group holds INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1,
-OAI21x1, AO22x1 and XOR2x1 (all RVT), one SDFHx1 scan flop, and a TIELOx1
-that holds every input of the group low. The outputs are open, and the flop's
-clock is tied low too. Instance names are ``spare_g<group>_<cell><index>``
-and the tie net is ``spare_g<group>_low``. A fix reconnects the pins it needs
-and leaves the rest tied. The spare flops are on no scan chain, and the scan
-check passes over every ``spare_`` name. A fix that gives a spare flop a
-function must therefore stitch it into a chain and rename it, or the check
-will not see it.
+Both levels carry spare cells for later metal-only fixes, about 1% of each
+level's cells. The flow's spare stage (``flow/common/spares.tcl``) puts them
+down after the scan chains are stitched, in groups on an even grid over the
+core, off the macros and fences. Each group holds INVx2, BUFx2, NAND2x1,
+NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AO22x1 and XOR2x1 (all RVT), one
+SDFHx1 scan flop, and a TIELOx1 that holds every input of the group low. The
+outputs are open, and the flop's clock is tied low too. Instance names are
+``spare_g<group>_<cell><index>`` and the tie net is ``spare_g<group>_low``.
+A fix reconnects the pins it needs and leaves the rest tied.
 
-Release 1.3 wires three spares of group 19 at the top into the ID read
-(INVx2 ``spare_g19_inv0``, AND2x2 ``spare_g19_and24`` and OR2x2
-``spare_g19_or25``) and frees no gate. The tables below count as a spare
-every cell whose inputs are all on a tie-low net and whose outputs load
-nothing, whatever its name, so the wired spares have left group 19. They are
-written by ``make spare-tables`` (eco/spare_table.py) from the final DEF of
-each level in the 1.3 copy: release 1.2's tile, unchanged, and the metal
-stage's top. Group centres are in the level's own coordinates.
+Because the stage comes after stitching, the spare flops are on no scan
+chain, and the scan check passes over every ``spare_`` name. A fix that
+gives a spare flop a function must therefore stitch it into a chain and
+rename it, or the check will not see it.
 
-Masks
-~~~~~
-
-Release 1.3 changes only the masks of M1 to M4 and of the vias V1 to V3 at
-the top. Its base layers, V4, M5 to M9 and the whole tile are release 1.2's.
+In run grade-2 the stage put 29 groups (348 cells, 0.99% of 35,147 cells)
+into the tile and 26 groups (312 cells, 0.99% of 31,416 cells) into the top.
+The tables below count as a spare every cell whose inputs are all on a
+tie-low net and whose outputs load nothing, whatever its name, so a group
+that a fix has used shows fewer cells. They are written by ``make
+spare-tables`` (``scripts/spare_table.py``) from the final DEF of each level
+of run grade-2, where every group is whole. Group centres are in the level's
+own coordinates.
 
 cva_tile: 29 groups, 348 cells (29 AND2x2_ASAP7_75t_R, 29 AO22x1_ASAP7_75t_R, 29 AOI21x1_ASAP7_75t_R, 29 BUFx2_ASAP7_75t_R, 29 INVx2_ASAP7_75t_R, 29 NAND2x1_ASAP7_75t_R, 29 NOR2x1_ASAP7_75t_R, 29 OAI21x1_ASAP7_75t_R, 29 OR2x2_ASAP7_75t_R, 29 SDFHx1_ASAP7_75t_R, 29 TIELOx1_ASAP7_75t_R, 29 XOR2x1_ASAP7_75t_R).
 
 ====================== ================== =====
 Tie cell               Centre (um)        Cells
 ====================== ================== =====
-spare_g0_tie           11.3, 53.9         12
-spare_g1_tie           32.7, 53.1         12
-spare_g2_tie           53.2, 51.2         12
-spare_g3_tie           75.3, 52.9         12
-spare_g4_tie           94.6, 55.3         12
-spare_g5_tie           117.8, 54.1        12
-spare_g6_tie           138.5, 52.4        12
-spare_g7_tie           157.0, 52.7        12
-spare_g8_tie           180.8, 53.5        12
-spare_g9_tie           200.6, 53.1        12
-spare_g10_tie          221.7, 52.3        12
-spare_g11_tie          11.9, 75.8         12
-spare_g12_tie          32.3, 73.9         12
-spare_g13_tie          53.7, 73.8         12
-spare_g14_tie          95.0, 73.4         12
-spare_g15_tie          117.0, 75.2        12
-spare_g16_tie          137.3, 75.7        12
-spare_g17_tie          159.3, 74.8        12
-spare_g18_tie          179.4, 75.9        12
-spare_g19_tie          200.9, 75.4        12
-spare_g20_tie          221.8, 75.7        12
-spare_g21_tie          8.9, 134.6         12
-spare_g22_tie          32.3, 137.6        12
-spare_g23_tie          52.3, 138.6        12
-spare_g24_tie          71.6, 137.8        12
-spare_g25_tie          155.4, 138.9       12
-spare_g26_tie          180.0, 138.1       12
-spare_g27_tie          199.3, 136.7       12
-spare_g28_tie          220.8, 135.6       12
+spare_g0_tie           10.6, 53.1         12
+spare_g1_tie           31.2, 53.0         12
+spare_g2_tie           52.9, 53.2         12
+spare_g3_tie           73.8, 53.0         12
+spare_g4_tie           95.0, 53.1         12
+spare_g5_tie           116.2, 52.8        12
+spare_g6_tie           137.7, 53.0        12
+spare_g7_tie           158.7, 53.1        12
+spare_g8_tie           179.7, 53.0        12
+spare_g9_tie           200.8, 53.0        12
+spare_g10_tie          222.0, 53.1        12
+spare_g11_tie          10.6, 74.1         12
+spare_g12_tie          31.8, 74.1         12
+spare_g13_tie          52.5, 74.1         12
+spare_g14_tie          95.1, 74.4         12
+spare_g15_tie          116.3, 74.1        12
+spare_g16_tie          137.9, 74.0        12
+spare_g17_tie          158.5, 74.1        12
+spare_g18_tie          179.8, 74.2        12
+spare_g19_tie          200.6, 74.1        12
+spare_g20_tie          221.6, 74.2        12
+spare_g21_tie          10.7, 137.8        12
+spare_g22_tie          31.4, 137.8        12
+spare_g23_tie          52.8, 137.9        12
+spare_g24_tie          73.6, 137.4        12
+spare_g25_tie          158.4, 137.7       12
+spare_g26_tie          179.5, 137.9       12
+spare_g27_tie          201.1, 137.5       12
+spare_g28_tie          222.0, 137.9       12
 ====================== ================== =====
 
-cva_top: 26 groups, 309 cells (25 AND2x2_ASAP7_75t_R, 26 AO22x1_ASAP7_75t_R, 26 AOI21x1_ASAP7_75t_R, 26 BUFx2_ASAP7_75t_R, 25 INVx2_ASAP7_75t_R, 26 NAND2x1_ASAP7_75t_R, 26 NOR2x1_ASAP7_75t_R, 26 OAI21x1_ASAP7_75t_R, 25 OR2x2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 26 TIELOx1_ASAP7_75t_R, 26 XOR2x1_ASAP7_75t_R).
+cva_top: 26 groups, 312 cells (26 AND2x2_ASAP7_75t_R, 26 AO22x1_ASAP7_75t_R, 26 AOI21x1_ASAP7_75t_R, 26 BUFx2_ASAP7_75t_R, 26 INVx2_ASAP7_75t_R, 26 NAND2x1_ASAP7_75t_R, 26 NOR2x1_ASAP7_75t_R, 26 OAI21x1_ASAP7_75t_R, 26 OR2x2_ASAP7_75t_R, 26 SDFHx1_ASAP7_75t_R, 26 TIELOx1_ASAP7_75t_R, 26 XOR2x1_ASAP7_75t_R).
 
 ====================== ================== =====
 Tie cell               Centre (um)        Cells
 ====================== ================== =====
-spare_g0_tie           16.2, 171.9        12
-spare_g1_tie           49.0, 171.9        12
-spare_g2_tie           81.8, 171.9        12
-spare_g3_tie           114.6, 171.9       12
-spare_g4_tie           147.4, 171.9       12
-spare_g5_tie           180.1, 171.9       12
-spare_g6_tie           278.1, 171.8       12
-spare_g7_tie           311.2, 172.0       12
-spare_g8_tie           343.9, 172.0       12
-spare_g9_tie           376.7, 171.9       12
-spare_g10_tie          409.4, 171.7       12
-spare_g11_tie          442.3, 171.9       12
-spare_g12_tie          475.0, 171.9       12
-spare_g13_tie          16.3, 204.7        12
-spare_g14_tie          49.0, 204.7        12
-spare_g15_tie          81.9, 204.7        12
-spare_g16_tie          114.6, 204.7       12
-spare_g17_tie          147.4, 204.7       12
-spare_g18_tie          180.0, 204.8       12
-spare_g19_tie          278.6, 204.5       9
-spare_g20_tie          311.2, 204.7       12
-spare_g21_tie          344.0, 204.7       12
-spare_g22_tie          376.8, 204.7       12
-spare_g23_tie          409.5, 204.7       12
-spare_g24_tie          442.3, 204.7       12
-spare_g25_tie          475.1, 204.7       12
+spare_g0_tie           237.5, 18.4        12
+spare_g1_tie           237.4, 55.2        12
+spare_g2_tie           237.5, 128.1       12
+spare_g3_tie           18.1, 164.9        12
+spare_g4_tie           55.1, 164.8        12
+spare_g5_tie           127.9, 164.8       12
+spare_g6_tie           163.7, 164.7       12
+spare_g7_tie           200.6, 164.8       12
+spare_g8_tie           273.8, 164.6       12
+spare_g9_tie           310.5, 164.7       12
+spare_g10_tie          347.4, 164.6       12
+spare_g11_tie          420.3, 164.9       12
+spare_g12_tie          456.6, 164.8       12
+spare_g13_tie          18.4, 201.1        12
+spare_g14_tie          54.9, 200.9        12
+spare_g15_tie          127.8, 201.1       12
+spare_g16_tie          164.5, 200.9       12
+spare_g17_tie          200.9, 201.0       12
+spare_g18_tie          273.9, 201.0       12
+spare_g19_tie          310.1, 200.3       12
+spare_g20_tie          346.9, 201.0       12
+spare_g21_tie          420.0, 201.1       12
+spare_g22_tie          456.8, 201.0       12
+spare_g23_tie          237.4, 237.8       12
+spare_g24_tie          237.4, 310.6       12
+spare_g25_tie          237.3, 347.5       12
 ====================== ================== =====
