@@ -207,3 +207,51 @@ the workload at 689.66 ps, so their power check fails at 625 ps until the
 designs' clock follows. The pictures are drawn by ``make
 doc-images-grade``: doc/images/grade_tile_placed.png,
 grade_tile_routed.png and grade_top_routed.png.
+
+Release 2.0's RTL (run grade-2)
+-------------------------------
+
+Run ``grade-2`` laid out the release 2.0 RTL, with the lane, accumulator
+and requantizer stages of the tile and the soft-argmin cut and pixel stages
+of the top, on the same flow (``make route-tile views-tile route-top
+views-top`` on eight layout threads, in a working tree whose layout inputs
+are those of commit 1c2c663).
+The tile's first synthesis at 625 ps has 4,493 um2 of cells beside the
+macros (32,454 cells), under the 4,917 um2 that the outline holds at 62%,
+and meets the clock by synthesis's own estimate with 2 ps to spare. The
+top's synthesis has 28,633 cells, 6,146 um2, and misses its estimate by
+7 ps on a chain end through u_tile0 (scan_out[0] to scan_out[12]), which the
+layout closes.
+
+=================================== ======================= =======================
+Figure (run grade-2)                cva_tile                cva_top
+=================================== ======================= =======================
+placed: setup SS (ideal clocks)     +29.2 ps, TNS 0         +41.6 ps, TNS 0
+placed: gather                      +29.2 ps, 278 um        n/a
+clock tree: setup SS, hold FF       +25.4 ps, +8.3 ps       -0.5 ps (TNS -0.5), +6.2 ps
+clock tree: gather, macro lead      +55.5 ps, 50.6 ps       n/a
+routed: setup SS, hold FF           +56.2 ps, +5.7 ps       +31.7 ps, +3.6 ps
+ECO: setup SS, hold FF              +56.2 ps, +6.3 ps       +31.7 ps, +6.8 ps
+ECO: gather, macro lead             +97.2 ps, 47.0 ps       n/a
+detailed route markers              0                       0
+cell area, cells                    5,916 um2, 37,387       6,246 um2, 34,843
+utilization                         65.0%                   85.3%
+SLVT share of cells                 26.2%                   5.1%
+hold buffers, share of cell area    1,043, 1.52%            1,512, 2.03%
+flow's static drop, VDD and VSS     1.06%, 0.73%            see sign-off
+=================================== ======================= =======================
+
+The gather gate held at the placement (+29.2 ps), so again no lever was
+needed. The worst placed gather path ran from the near row's bank 0 to a
+lane at the far side of the band, 278 um of wire, where grade-1's had
+206 um. The stages do what they were put in for: the placed accumulator
+path now starts at the registered sum of four (+40.9 ps) and after routing
+at its first-token copy (+64.8 ps), where grade-1 had +38.4 and +33.8 ps
+from the product registers. The tile's routed setup rose from +32.8 to
++56.2 ps, and its worst routed path is no longer in the lanes. At the top
+the clock tree stage left one path at -0.5 ps, which the route stage's
+repair closed, and the routed setup rose from +17.9 to +31.7 ps.
+
+The flow's own drop analysis reads the tile's VDD at 1.06%, for the reason
+given above (every net at a fifth of the cycles, every SRAM clocked on each
+cycle). Sign-off's analysis at the workload is the judge.

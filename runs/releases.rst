@@ -101,3 +101,132 @@ signoff``, which ends with the lock.
 Release 1.3's final layouts are the start of release 2.0's drop-in check, so
 ``make signoff`` rebuilds them first and signs off only once they equal their
 sums. CI does not rebuild any earlier release.
+
+Figures of releases 1.0 to 1.3
+------------------------------
+
+The README gives the current release beside the one before it, and the
+figures of the earlier releases are kept here. Each column comes from its
+release run: 1.3 from release-1.3 (065734e), 1.2 from release-1.2 (612f1bf),
+1.1 from release-1.1 (404e9d8) and 1.0 from release-1.0 (d6a1aa5), unless a
+cell names another run. Where a cell gives a number without its unit, the
+unit is that of the 1.3 column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Target
+     - Specification
+     - 1.3
+     - 1.2
+     - 1.1
+     - 1.0
+   * - ID
+     - (1.3) 0x43564132 "CVA2"
+     - 0x43564132 "CVA2"
+     - 0x43564131 "CVA1"
+     - 0x43564131
+     - 0x43564131
+   * - Requantizer
+     - (1.2) rounds half up
+     - rounds half up
+     - rounds half up
+     - truncates
+     - truncates
+   * - Power at the workload
+     - tile at most 65.4 mW, top at most 270 mW (goals of 1.1)
+     - tile 59.80 mW, top 246.9 mW
+     - tile 59.80, top 246.9 mW
+     - tile 59.10, top 244.1 mW
+     - tile 70.73, top 291.4 mW
+   * - Core clock, setup at SS
+     - 1.45 GHz, 20 ps uncertainty, 5% OCV
+     - tile +15.2 ps; top +19.0 ps; flat +14.7 ps
+     - tile +15.2; top +19.0; flat +14.7 ps
+     - tile +38.0; top +20.9; flat +16.5 ps
+     - tile +16.0; top +18.3; flat +12.6 ps
+   * - Hold at SS and FF
+     - met, 8 ps uncertainty; +5 ps at FF (goal of 1.1)
+     - tile +6.8 ps; top +6.3 ps; flat +6.3 ps
+     - tile +6.8; top +6.3; flat +6.3 ps
+     - tile +5.7; top +6.3; flat +6.3 ps
+     - tile +4.2; top +2.2; flat +2.6 ps
+   * - Fabric clock and scan shift
+     - 350 MHz; 100 MHz
+     - met in both modes at SS and FF; the changed hclk paths keep over 640 ps of setup
+     - met
+     - met
+     - met
+   * - Scan chain ends in func
+     - (1.2) timed at the core clock at both levels
+     - as 1.2
+     - tile chain ends held to 350 ps outside the tile
+     - timed at the top only
+     - timed at the top only
+   * - Cell list
+     - no unapproved master in any netlist
+     - none in either final netlist
+     - none, spares and ECO cells included
+     - none
+     - none
+   * - SLVT share
+     - at most 32% at each level
+     - tile 18.0%, top 2.7%
+     - tile 18.0%, top 2.7%
+     - tile 16.8%, top 2.7%
+     - tile 8.7%, top 2.3%
+   * - Hold buffers
+     - under 7% of cell area at each level
+     - tile 1.80%, top 2.48%
+     - tile 1.80%, top 2.48%
+     - tile 1.85%, top 2.50%
+     - tile 1.92%, top 1.56%
+   * - Throughput
+     - at most 15.73 cycles a pixel
+     - 13.522 on the workload case
+     - 13.522; 13.538 over a whole frame at P = 1 and 3 on the patched RTL
+     - 13.522; 13.538 (full-frame-2)
+     - 13.52; 13.538 (full-frame-1)
+   * - Tile outline
+     - 3:2 at 62% starting utilization
+     - 1.2's tile, unchanged
+     - 233.28 x 155.52 um, 64.1% after the ECO
+     - the same, 63.7%
+     - the same, 64.1%
+   * - Tile routing
+     - M1 to M6, one M6 track in three kept free
+     - 1.2's
+     - met, no router marker
+     - met
+     - met
+   * - Top
+     - mirrored 2x2 around a spine, channel at most 12 um, signals to M7
+     - 477.384 x 375.84 um die, 10.824 um channel; no router marker
+     - the same
+     - the same
+     - the same
+   * - Static drop
+     - 1.0% in the tile, 2.0% at the top
+     - tile 0.75%; top 0.45% at the bumps
+     - tile 0.75%; top 0.45%
+     - tile 0.74%; top 0.45%
+     - tile 0.54%; top 0.51%
+   * - Scan
+     - full scan, chains of about 1,000 flops at most
+     - 8 and 44 chains of at most 908 flops, all shift
+     - 44 chains of at most 908 flops, all shift; spare flops off the chains
+     - 44 chains of at most 908
+     - 44 chains of at most 909
+   * - ECO
+     - (1.2) start cells kept, except what the patch removes; (1.3) metal only, V4 and M5 up unchanged
+     - top: no cell added, removed, moved or resized; 7 nets rerouted, on M1 to M4 and V1 to V3; 3 spares wired in
+     - tile: 2,935 cells added, 1,305 removed, none moved or resized; top: 312 spares added
+     - n/a
+     - n/a
+   * - Sign-off
+     - SIGNOFF PASS at each level in one clean run
+     - SIGNOFF PASS at both levels from the 1.3 copy (tile 30, top 31 passed), with the lock checked at the root
+     - SIGNOFF PASS at both levels under the ECO's configurations, with the lock checked at the root
+     - SIGNOFF PASS at both levels, with the lock check
+     - SIGNOFF PASS at both levels

@@ -110,4 +110,12 @@ grade-1       cva_top  ECO            +17.9   0     +6.3  0        0       5,662
 grade-1       cva_tile slack only     +32.8   0     +6.3  n/a      n/a     5,735    grade-1.6.rst
 grade-1       cva_top  slack only     +18.0   0     +6.3  n/a      n/a     5,662    grade-1.6.rst
 grade-1       cva_top  flat timing    +10.4   0     +6.3  n/a      n/a     n/a      grade-1.6.rst
+grade-2       cva_tile synthesis      +2 est. 0     n/a   n/a      n/a     4,493    grade-1.6.rst
+grade-2       cva_top  synthesis      -7 est. n/a   n/a   n/a      n/a     6,146    grade-1.6.rst
+grade-2       cva_tile detailed place +29.2   0     n/a   1051 est n/a     5,641    grade-1.6.rst
+grade-2       cva_tile clock tree     +25.4   0     +8.3  n/a      n/a     5,842    grade-1.6.rst
+grade-2       cva_tile ECO            +56.2   0     +6.3  0        0       5,916    grade-1.6.rst
+grade-2       cva_top  detailed place +41.6   0     n/a   10 est.  n/a     5,951    grade-1.6.rst
+grade-2       cva_top  clock tree     -0.5    -0.5  +6.2  n/a      n/a     6,208    grade-1.6.rst
+grade-2       cva_top  ECO            +31.7   0     +6.8  0        0       6,246    grade-1.6.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
