@@ -179,7 +179,8 @@ Sign-off's early run passed on both placed DEFs. A copy of each
 configuration with a [frozen] table against release 1.3's final DEF,
 keeping ports, pins, pin_order and outline, passed at both levels. The
 tile's drc and lvs passed (the kit's DRC deck on 77 of 384 windows, with no
-marker outside the 13 rules that stock blocks break). The equivalence
+marker outside the 13 rules that stock blocks break), and so did the top's
+lvs. The equivalence
 checker proved both routed netlists equal to the RTL with scan_en at 0,
 dropping only tap and spare cells.
 
@@ -202,7 +203,8 @@ Not checked
 -----------
 
 Sign-off's own equivalence checks (equiv, rtl) were not run on these
-layouts, nor drc, lvs, power and ir at the top. The committed configurations still run
+layouts, nor power and ir at the top. The top's drc had not finished after
+40 minutes. The committed configurations still run
 the workload at 689.66 ps, so their power check fails at 625 ps until the
 designs' clock follows. The pictures are drawn by ``make
 doc-images-grade``: doc/images/grade_tile_placed.png,
