@@ -225,7 +225,8 @@ the chain's last flop through its output gate to scan_out. The top sees these
 arcs through the tile's timing views, which are written with scan_en free,
 so the tile must hold them on its own too. From release 1.2 the tile's
 functional mode therefore frees scan_en
-(constraints/cva_tile.func_chain_ends.sdc, read after the functional
+(in releases 1.2 and 1.3 a file of its own, cva_tile.func_chain_ends.sdc,
+read after the functional
 constraints) and gives the chain ends 350 ps outside the tile, what the top
 used on them in release 1.1: its own scan budget, the pins on its south
 edge, the channel and the spine. Paths from scan_en are bounded by the shift
