@@ -56,8 +56,19 @@ def check_clocks(source, name, clocks):
         found = re.findall(rf"^\s*create_clock\s+-name\s+{re.escape(clock)}\s+-period\s+(\S+)", text, re.MULTILINE)
         if not found:
             raise HandoffError(f"{name}: {source} creates no clock {clock}")
+        variables = dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", text, re.MULTILINE))
         for value in found:
-            if abs(float(value) - period) > 1e-6:
+            # A period given as a Tcl variable takes the value that the file sets
+            name_match = re.fullmatch(r"\$\{?(\w+)\}?", value)
+            if name_match:
+                if name_match.group(1) not in variables:
+                    raise HandoffError(f"{name}: {source} clocks {clock} at {value}, which the file does not set")
+                value = variables[name_match.group(1)]
+            try:
+                value_ps = float(value)
+            except ValueError:
+                raise HandoffError(f"{name}: {source} clocks {clock} at {value}, which is not a number")
+            if abs(value_ps - period) > 1e-6:
                 raise HandoffError(f"{name}: {source} clocks {clock} at {value}, not {period:g}")
 
 

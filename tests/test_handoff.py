@@ -32,6 +32,20 @@ class Clocks(unittest.TestCase):
         with self.assertRaisesRegex(HandoffError, "clocks clk at 689.66, not 625"):
             check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"clk": 625.0})
 
+    def test_period_variable_passes(self):
+        self.sdc.write_text("set core_period 625\n" + SDC.replace("-period 625 ", "-period $core_period "))
+        check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"clk": 625.0})
+
+    def test_period_variable_at_old_period_fails(self):
+        self.sdc.write_text("set core_period 689.66\n" + SDC.replace("-period 625 ", "-period $core_period "))
+        with self.assertRaisesRegex(HandoffError, "clocks clk at 689.66, not 625"):
+            check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"clk": 625.0})
+
+    def test_unset_period_variable_fails(self):
+        self.sdc.write_text(SDC.replace("-period 625 ", "-period $core_period "))
+        with self.assertRaisesRegex(HandoffError, "which the file does not set"):
+            check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"clk": 625.0})
+
     def test_missing_clock_fails(self):
         with self.assertRaisesRegex(HandoffError, "creates no clock core"):
             check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"core": 625.0})
