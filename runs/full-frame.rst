@@ -112,3 +112,19 @@ the same seed and vectors. Every result word matched the model, and the
 figures are those of full-frame-1 to the cycle: 13,863,332 frame cycles at
 P = 1 and 41,589,836 at P = 3, 13.538 cycles a pixel, 13.536 over the steady
 rows of each pass, and 73 cycles from START to the first cost word.
+
+Run full-frame-3: the RTL of release 2.0
+----------------------------------------
+
+``make -j2 long-bench`` ran the same two frames on release 2.0's RTL, with
+the tile's lane, accumulator and requantizer stages, the soft-argmin cut and
+the pixel stages at the tile ports, in the working tree of commit 6a61dcc.
+Every result word matched the model at P = 1 and at P = 3::
+
+  P = 1: FIGURE frame_cycles 13863398   FIGURE cycles_per_pixel 13.538
+  P = 3: FIGURE frame_cycles 41590034   FIGURE cycles_per_pixel 13.538
+         FIGURE pass0_steady_cycles_per_pixel 13.536 (passes 1 and 2 the same)
+
+The stages add latency at each row and pass end, 66 cycles at P = 1 and 198
+at P = 3 against full-frame-2, and leave the cycles a pixel at 13.538. At
+1.6 GHz the three-pass frame takes 26.0 ms, 38.5 frames/s.

@@ -23,6 +23,12 @@ Release Commit       Run           Verdicts                                  Rec
                                    root; own checks and copy check pass
 ======= ============ ============= ========================================= ==================
 
+Release 2.0, the 1.6 GHz grade, has no release commit yet. Its layouts
+(run grade-2) were signed off level by level in the working tree (run rc20,
+runs/rc20.rst), but the release run from a clean checkout has not been
+made, so release 1.3 stays the signed-off release until 2.0 is added to the
+table above.
+
 Release 1.0's commit was checked out again while 1.1 was built: synthesis of
 both levels gave netlists byte for byte equal to those of run release-1.0.
 Its layout and sign-off were not run again. Release 1.1's layouts came out

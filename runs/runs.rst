@@ -118,4 +118,8 @@ grade-2       cva_tile ECO            +56.2   0     +6.3  0        0       5,916
 grade-2       cva_top  detailed place +41.6   0     n/a   10 est.  n/a     5,951    grade-1.6.rst
 grade-2       cva_top  clock tree     -0.5    -0.5  +6.2  n/a      n/a     6,208    grade-1.6.rst
 grade-2       cva_top  ECO            +31.7   0     +6.8  0        0       6,246    grade-1.6.rst
+full-frame-3  cva_top  RTL bench      n/a     n/a   n/a   n/a      n/a     n/a      full-frame.rst
+rc20          cva_tile sign-off       +56.2   0     +6.4  n/a      0       5,923    rc20.rst
+rc20          cva_top  sign-off       +31.7   0     +6.1  n/a      0       6,247    rc20.rst
+rc20          cva_top  flat timing    +31.7   0     +6.7  n/a      n/a     n/a      rc20.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================
