@@ -10,7 +10,9 @@ work of release 1.1 added G1 to G4, the review of the plan for release 1.2
 (rounding as an ECO, spare cells) added E1 to E5, a reading of release
 1.1 added H1 to H5, and the review of the plan for release 1.3 (the
 identifier's revision as a metal-only ECO) added K1 to K5, with J1, J3 and J5
-from a reading of release 1.2. Each row gives the failing case as it was shown, the fix that
+from a reading of release 1.2. The review of the plan for release 2.0 (the
+1.6 GHz grade) added M1 to M7, and a reading of release 1.3 added L1 to L3,
+with J2 and J4 on the constraints and the requantizer. Each row gives the failing case as it was shown, the fix that
 went into the plan, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -393,4 +395,117 @@ went into the plan, and the test or run that covers it, with its result.
      - Both top configurations now say that the chain ends are timed in
        func at the core clock with 0.1 ns at the port.
      - Reading the configurations.
+     - done
+   * - M1
+     - The lane multiplier is not in the plan's table: operand and weight
+       registers to the product register read +16.0 ps in 1.0 and about
+       -27 to -49 ps at 625 ps, and a stage after the product register does
+       not touch it.
+     - high
+     - The kernel bank Booth-encodes the weights a cycle ahead into the
+       weight register, one copy for each pair of lanes, so the product
+       stage only selects and adds. Carry-save products were not needed.
+     - The product registers' slack at the first 2.0 placement and at
+       sign-off.
+     - synthesis at 625 ps: -20.6 ps before, +9.6 ps after; the routed tile's worst path is no longer in the lanes (+56.2 ps, runs grade-2 and rc20)
+   * - M2
+     - The gather change is already built: its selects have been registered
+       one-hot a cycle ahead since the first commit, and the path reads
+       about +11 ps at 625 ps with ideal clocks.
+     - high
+     - The budget is restated from the measured path, the levers are the
+       layout's (macro clock lead, the six stages' cells, the far row's
+       wire), and a placed gather slack of +15 ps is the first gate.
+     - The gather and macro input slacks at each 2.0 placement and at
+       sign-off (runs/grade-1.6.rst).
+     - +29.2 ps at the first 2.0 placement (278 um of wire), +97.2 ps routed, with a macro lead of 47.0 ps at SS (run grade-2); no lever was needed
+   * - M3
+     - Paths that already miss are left out: the soft-argmin, the tile's
+       chain end at 350 ps outside (-18.3 ps at 625 ps), and port insides of
+       370 and 350 ps instead of 350 and 330.
+     - high
+     - Release 1.3 was timed at 625 ps first (runs/grade-timing.rst), and
+       the stages were chosen from its list of groups under +80 ps. The
+       chain ends get 300 ps outside the tile, the port insides are 350 and
+       330 ps. The timing showed the soft-argmin's first sums (-42.2 ps)
+       worse than s2_twos to s3_moment (+47.8 ps), and out_ready not
+       registered at its pin (-32.5 ps).
+     - The grade-timing run, and the flat timing at sign-off.
+     - run grade-timing lists every group; the tile's sign-off at 625 ps and the flat timing (+31.7 ps setup, +6.7 ps hold) pass (run rc20)
+   * - M4
+     - Registering pix_ready at the fork repeats pixels: the row wrap's
+       rising ready would let a tile take word 640 twice.
+     - high
+     - A two-entry pixel stage at each tile port at the top, whose ready to
+       the fork is a register. The tile's pix_ready keeps its meaning, which
+       the locked tile testbench fixes. The proofs west_onward_stuck and
+       pass_opens_empty count the stages' words, and fork_waits_both, no
+       fault with two entries, gave way to fork_offers_held.
+     - The top testbench's row-wrap cases, the whole-frame run, the pixel
+       bus testbench, and the proofs with their faults.
+     - row-wrap cases pass; 13.538 cycles a pixel over a whole frame at
+       P = 1 (1,024,000 results checked); ten proofs pass
+   * - M5
+     - The floorplan derives the outline, so above 4,917 um2 of cells it
+       draws 246.24 x 164.16 um and the drop-in fails.
+     - medium
+     - The outline is given, and the 2.0 tile's synthesized cells are held
+       to 4,917 um2 at the first synthesis.
+     - The first 2.0 synthesis's area and the frozen outline check.
+     - 4,493 um2 at the first 2.0 synthesis (run grade-2); the frozen outline, pins and pin order pass at the tile (run rc20)
+   * - M6
+     - The power goals would scale the fixed SRAM allowance: 72.1 mW a tile
+       would let the Liberty energy a pixel rise 11%.
+     - medium
+     - 68.5 mW a tile and 283.0 mW at the top, the allowance unscaled.
+     - The power goals in both configurations.
+     - tile 61.50 mW against 68.5 mW (run rc20); top 254.31 mW against 283.0 mW (run rc20)
+   * - M7
+     - The grade's period is not locked: 625 ps stands only as a goal in
+       the project's configurations.
+     - medium
+     - Not adopted. The locked limits hold the specification's targets,
+       whose core period of 689.66 ps is the longest allowed; the grade is
+       held by its goal on period_ns in both configurations.
+     - The period goal in both configurations.
+     - period_ns 0.625 meets its goal at both levels (run rc20)
+   * - J2
+     - The layout repaired the tile with constraints other than sign-off's:
+       from 1.2 only sign-off freed scan_en and held the chain ends.
+     - medium
+     - One set of constraints per level and mode, read by synthesis, the
+       layout's repair and sign-off. The tile's functional constraints free
+       scan_en and give the chain ends 300 ps.
+     - The sdc and constrained checks, and the flow's reports.
+     - sdc, constrained and slack pass in the tile's sign-off with the one functional file (run rc20)
+   * - J4
+     - A register between the requantizer's shift and saturate would still
+       decode the round bit's position from the shift in the same cycle.
+     - medium
+     - The round mask, the saturate mask and the shift are loaded when the
+       pass starts, since they depend only on the layer.
+     - The tile testbench's rounding cases and the planted rounding faults.
+     - the tile bench passes; the three rounding faults are caught
+   * - L1
+     - main's doc/interface.rst gave 1.2's ID rows, and 1.3's were only in
+       a build copy.
+     - minor
+     - The root's notes give 0x43564132 and name 0x43564131 as the value of
+       releases 1.0 to 1.2.
+     - ``signoff lock`` at the root, whose top bench expects "CVA2".
+     - done
+   * - L2
+     - The two newest proofs' planted faults ran by hand only.
+     - minor
+     - Both join the sign-off configurations (port_closes_late against
+       pass_opens_empty at the top, last_row_unwritten against
+       pass_pixels_taken in the tile).
+     - The faults check of each level.
+     - both faults are caught: the tile's faults check 13 of 13, the top's 13 of 13 (run rc20)
+   * - L3
+     - The README's status had grown to four releases of columns.
+     - minor
+     - The README gives 2.0 beside 1.3, and the older columns moved to
+       runs/releases.rst.
+     - Reading the README.
      - done
