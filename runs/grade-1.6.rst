@@ -257,3 +257,37 @@ repair closed, and the routed setup rose from +17.9 to +31.7 ps.
 The flow's own drop analysis reads the tile's VDD at 1.06%, for the reason
 given above (every net at a fifth of the cycles, every SRAM clocked on each
 cycle). Sign-off's analysis at the workload is the judge.
+
+RTL stages in synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage was judged first in synthesis at 625 ps, with ideal clocks and
+before the layout's buffering, on copies of the constraints at the new
+period. Figures move by about 20 ps between seeds, because high-fan-out
+nets are not buffered yet, so the soft-argmin was also judged at 585 ps.
+
+=========================================== ============ ============
+Tile class, worst slack at 625 ps           1.3 RTL      2.0 RTL
+=========================================== ============ ============
+multiplier (operand or digit to product)    -20.6 ps     +9.6 ps
+sum of four (new)                           n/a          +81.4 ps
+accumulator                                 +21.1 ps     +92.1 ps
+requantizer registers                       +47.9 ps     +108.0 ps
+result FIFO (now after the saturate)        +56.6 ps     +70.4 ps
+gather operands                             +156.5 ps    +153.2 ps
+=========================================== ============ ============
+
+=========================================== ============ ============
+Top class, worst slack at 585 ps            1.3 RTL      2.0 RTL
+=========================================== ============ ============
+s2 sums to s3_moment                        -21.8 ps     replaced
+s2 sums to the carry-save pair (new)        n/a          +95.2 ps
+s3 to s4_dividend                           +38.6 ps     +60.9 ps
+out_ready to in_ready                       -6.8 ps      +70.1 ps
+out_ready to count                          -4.3 ps      +49.2 ps
+=========================================== ============ ============
+
+The Booth digits cost about 150 um2 of the tile's cells, which the 15-bit
+products and the digits shared by two lanes won back (4,836 to 4,870 um2 at
+625 ps over three seeds in these trials, against 4,917 um2). The pixel
+stages at the top add 1,064 flops, 3,241 cells and 499 um2 in synthesis.
