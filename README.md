@@ -151,10 +151,10 @@ floorplan, cell-list and netlist checks, the early sign-off of each placed
 level, holds the routed levels to slack and router markers, proves the
 routed netlists equal to the RTL and runs the mutant proofs. The rebuilds of
 releases 1.1 to 1.3 have left CI; they run in the release run (`make
-signoff`) and by their own targets. `.ci/run` in a clean clone of commit 6a61dcc,
-with an empty HOME, passed in 34.6 minutes beside the top's sign-off run
-(a load of 14 to 36 on 15 cores), and its final DEFs equal grade-2's byte
-for byte.
+signoff`) and by their own targets. `.ci/run` in a clean clone of commit 95e9a3f,
+with an empty HOME, passed in 19.3 minutes on an otherwise idle machine,
+and its final DEFs of both levels equal grade-2's byte for byte (34.6
+minutes for commit 6a61dcc beside the top's sign-off run).
 
 | Command | What it does |
 | --- | --- |
