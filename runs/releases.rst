@@ -21,13 +21,17 @@ Release Commit       Run           Verdicts                                  Rec
                                    and cva_top_revision (31 passed),
                                    from the 1.3 copy; lock passes at the
                                    root; own checks and copy check pass
+2.0     c0108b9e26e6 release-2.0   SIGNOFF PASS cva_tile (31 passed) and     release-2.0.rst
+                                   cva_top (32 passed), lock included; own
+                                   checks pass; 1.6 GHz grade
 ======= ============ ============= ========================================= ==================
 
-Release 2.0, the 1.6 GHz grade, has no release commit yet. Its layouts
-(run grade-2) were signed off level by level in the working tree (run rc20,
-runs/rc20.rst), but the release run from a clean checkout has not been
-made, so release 1.3 stays the signed-off release until 2.0 is added to the
-table above.
+Release 2.0 is the 1.6 GHz grade (625 ps at SS), a drop-in for release 1.3
+laid out anew on all layers from RTL. Its release run rebuilt release 1.3
+from 065734e and held its layouts to runs/release-1.3.sha256 as the drop-in
+start, laid out 2.0 from RTL and signed off cva_tile and cva_top with the
+release bars and the lock (runs/release-2.0.rst). Release 2.0 replaces
+release 1.3 for every later use.
 
 Release 1.0's commit was checked out again while 1.1 was built: synthesis of
 both levels gave netlists byte for byte equal to those of run release-1.0.
@@ -55,7 +59,7 @@ Rebuilding a release
 --------------------
 
 Each release is rebuilt from its own commit with ``make release-1.3`` (or
-``make rebuild-release RELEASE=1.3``, and likewise for 1.0 to 1.2). The target
+``make rebuild-release RELEASE=1.3``, and likewise for 1.0 to 1.2 and 2.0). The target
 checks the commit out as a git worktree under build/releases/1.3, with an
 empty build folder of its own, and runs that commit's own make targets there:
 
@@ -66,6 +70,8 @@ Release Targets                   Sums checked afterwards
 1.1     ``route views``           runs/release-1.1.sha256 (DEF, database)
 1.2     ``round round-base``      runs/release-1.2.sha256 (DEF, database)
 1.3     ``revision round-base``   runs/release-1.3.sha256 (DEF, database, GDS)
+2.0     ``route-tile views-tile   runs/release-2.0.sha256 (DEF, database, GDS)
+        route-top views-top``
 ======= ========================= ============================================
 
 For release 1.3 this is what its ``make revision`` did: release 1.1's
@@ -103,6 +109,20 @@ releases 1.0 to 1.3 expects 0x43564131 (release 1.3 changed it only in its
 build copy), so the lock judges the current root and not an earlier commit.
 For the same reason a rebuild does not run the release's own ``make
 signoff``, which ends with the lock.
+
+The sums of release 2.0 were taken from the build of run release-2.0. Run
+rebuild-2.0 (``make release-2.0`` in a working tree of the main branch,
+15 minutes, on an otherwise idle machine) laid c0108b9 out again with that
+commit's own ``route-tile views-tile route-top views-top`` and reproduced all
+six byte for byte::
+
+  cva_tile/9_eco.def: OK   cva_tile/9_eco.odb: OK   cva_tile/views/cva_tile.gds: OK
+  cva_top/9_eco.def: OK    cva_top/9_eco.odb: OK    cva_top/views/cva_top.gds: OK
+
+Run again in the same tree with the first sum of the tile's DEF changed, the
+target failed with ``cva_tile/9_eco.def: FAILED`` and make's exit status 2,
+the other five matching. A rebuild of 2.0 lays out its levels only; its
+sign-off is ``make signoff`` in that commit, which also rebuilds 1.3.
 
 Release 1.3's final layouts are the start of release 2.0's drop-in check, so
 ``make signoff`` rebuilds them first and signs off only once they equal their

@@ -122,4 +122,7 @@ full-frame-3  cva_top  RTL bench      n/a     n/a   n/a   n/a      n/a     n/a  
 rc20          cva_tile sign-off       +56.2   0     +6.4  n/a      0       5,923    rc20.rst
 rc20          cva_top  sign-off       +31.7   0     +6.1  n/a      0       6,247    rc20.rst
 rc20          cva_top  flat timing    +31.7   0     +6.7  n/a      n/a     n/a      rc20.rst
+release-2.0   cva_tile sign-off       +56.2   0     +6.4  n/a      0       5,923    release-2.0.rst
+release-2.0   cva_top  sign-off       +31.7   0     +6.1  n/a      0       6,247    release-2.0.rst
+release-2.0   cva_top  flat timing    +31.7   0     +6.7  n/a      n/a     n/a      release-2.0.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

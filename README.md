@@ -22,25 +22,25 @@ SRAMs and the ports. The plan, the interface and the review are in
 Release 2.0 is the 1.6 GHz grade: release 1.3's function and ID
 (0x43564132, "CVA2"), its ports, pins, pin order, outlines and chain counts
 at both levels, laid out anew on all layers from RTL with the core clock at
-625 ps. It replaces release 1.3 for every later use once it is released. Its
-layouts (run grade-2) closed at both levels, and sign-off of those layouts
-in the working tree (run rc20, `signoff run --record` of each level) gave
-`SIGNOFF PASS cva_tile: 29 passed` and `SIGNOFF PASS cva_top: 30 passed`, and our own checks passed on the final netlists. **Release 2.0 is not
-released yet**: the release run, one `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout that rebuilds release 1.3 from its commit as the
-drop-in start, lays out 2.0 from RTL and signs off both levels with the
-lock, has not been run, so no commit is named as release 2.0 in
-[runs/releases.rst](runs/releases.rst). Release 1.3 (commit 065734e, run
-release-1.3) stays the signed-off release until then.
+625 ps. **Release 2.0 is released at commit c0108b9 (run release-2.0) and
+replaces release 1.3 for every later use.** Its release run, `make -j2
+signoff SIGNOFF_ARGS=--release` in a clean clone of c0108b9 with an empty
+build folder, rebuilt release 1.3 from its commit and held its layouts to
+their sums as the drop-in start, laid out 2.0 from RTL to GDS at both
+levels, and gave `SIGNOFF PASS cva_tile: 31 passed` and `SIGNOFF PASS
+cva_top: 32 passed` with the release bars, our own checks passed on the
+final netlists, `LOCK PASS`, and `make handoff` gathered its 24 files with
+timing views at 625 ps ([runs/release-2.0.rst](runs/release-2.0.rst)).
 
-The 2.0 figures below come from run rc20 on the layouts of run grade-2
-(layout inputs of commit 1c2c663; CI's clean build of the later commit
-6a61dcc gave both final DEFs byte for byte equal to grade-2's) unless a row
-names another run; 1.3's come from run release-1.3. The closure is
-recorded in [runs/grade-1.6.rst](runs/grade-1.6.rst), release 1.3's timing
-at 625 ps in [runs/grade-timing.rst](runs/grade-timing.rst), the sign-off
-in [runs/rc20.rst](runs/rc20.rst), and the figures of releases 1.0 to 1.3
-in [runs/releases.rst](runs/releases.rst), beside the table of runs
+The 2.0 figures below come from run release-2.0 (commit c0108b9); they
+equal those of run rc20, whose record the release run compared them with,
+and the final layouts are byte for byte those of run grade-2. A row that
+names another run took its figure there. 1.3's come from run release-1.3
+(commit 065734e). The closure is recorded in
+[runs/grade-1.6.rst](runs/grade-1.6.rst), release 1.3's timing at 625 ps in
+[runs/grade-timing.rst](runs/grade-timing.rst), the sign-off of the working
+tree in [runs/rc20.rst](runs/rc20.rst), and the figures of releases 1.0 to
+1.3 in [runs/releases.rst](runs/releases.rst), beside the table of runs
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | 2.0 | 1.3 |
@@ -62,7 +62,7 @@ in [runs/releases.rst](runs/releases.rst), beside the table of runs
 | Static drop | 1.0% in the tile, 2.0% at the top | tile 0.82%; top 0.52% at the bumps | tile 0.75%; top 0.45% at the bumps |
 | Scan | full scan, chains of about 1,000 flops at most; (2.0) 8 chains a tile, 44 at the top | 8 and 44 chains; tile chains of at most 781 flops, top core chains 1,005 to 1,007; all shift | 8 and 44 chains of at most 908 flops |
 | Spare cells | about 1% of each level's cells | tile 348 in 29 groups, top 312 in 26 groups, none wired | tile 348 (1.2's), top 312, 3 of them wired by the metal ECO |
-| Sign-off | SIGNOFF PASS at each level in one clean run | working tree (run rc20): SIGNOFF PASS cva_tile (29 passed), SIGNOFF PASS cva_top (30 passed); the clean release run is not done | SIGNOFF PASS at both levels (run release-1.3) |
+| Sign-off | SIGNOFF PASS at each level in one clean run | SIGNOFF PASS cva_tile (31 passed) and cva_top (32 passed) with the release bars, LOCK PASS, own checks pass (run release-2.0) | SIGNOFF PASS at both levels (run release-1.3) |
 
 Release 1.3's routed layouts, timed at 625 ps before any change, missed
 by up to 49.6 ps in the requantizer, the pixel forks' clock gates, the
@@ -89,20 +89,18 @@ power goals at 1.6 GHz), every planted fault of 1.3, the faults of every
 mutant proof, and a [frozen] table against 1.3's final DEF at each level
 that keeps ports, pins, pin order and outline.
 
-Releases 1.0 to 1.3 are rebuilt from their own commits by `make
-release-1.3` and the like, in worktrees under build/releases; run
-rebuild-1.3 reproduced 1.3's final DEF, database and GDS at both levels byte
-for byte. Such a rebuild runs no `signoff lock`, because the lock now holds
-2.0's benches.
+Releases 1.0 to 2.0 are rebuilt from their own commits by `make
+release-2.0`, `make release-1.3` and the like, in worktrees under
+build/releases; runs rebuild-1.3 and rebuild-2.0 reproduced the final DEF,
+database and GDS of both levels of their release byte for byte. Such a
+rebuild runs no `signoff lock`: the lock holds the current benches, which
+release 1.3 and earlier do not have at their roots.
 
 SRAM timing and power rest on the kit's typical-only views and the SRAMs
 have no layout, so those figures are estimates.
 
 Open items and known weaknesses:
 
-- Release 2.0 has not had its release run (above). The sign-off figures are
-  from `--record` runs in a working tree, where `signoff lock` has no
-  locked folder beside it and reads N/A; at the project's root it passes.
 - The design is about half the size that the requirements estimate
   (158,286 synthesized cells over all levels against about 300,000; the
   tile has 32,428 against about 68,000). The
@@ -164,7 +162,7 @@ minutes for commit 6a61dcc beside the top's sign-off run).
 | `make checks` | our own scan shift, reset and flat timing checks on the final netlists |
 | `make signoff` | release 2.0 from a clean build: release 1.3 rebuilt from its commit and held to its sums as the drop-in start, both levels from RTL to GDS, the whole sign-off of cva_tile and cva_top, our own checks and the lock; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make handoff` | release 2.0's hand-off set with its manifest in build/handoff/, with timing views at 1.6 GHz |
-| `make release-1.3`, `make rebuild-release RELEASE=1.x` | an earlier release rebuilt from its own commit in a worktree under build/releases, its layouts held to their committed sums ([runs/releases.rst](runs/releases.rst)); no lock check runs there, because the lock now holds 2.0's benches |
+| `make release-2.0`, `make rebuild-release RELEASE=1.x` | a release rebuilt from its own commit in a worktree under build/releases, its layouts held to their committed sums ([runs/releases.rst](runs/releases.rst)); no lock check runs there (the lock holds the current benches; the release runs ran it) |
 | `make spare-tables`, `make pin-tables` | the spare tables of the integration notes, and the pin tables that the floorplans read, from release 1.3's final DEFs |
 | `make long-bench` | a whole 1280x800 frame through the top's RTL against the model, outside CI |
 | `make softargmin-bench`, `make pixel-bus-bench` | the soft-argmin alone against the interface document's formula, and the pixel bus with tiles that refuse at random and for long (both in CI) |
