@@ -296,6 +296,13 @@ manifest (the build folder by default). The timing views are at 1.6 GHz.
 The target fails if a level's functional constraints give clk any period
 other than 625 ps.
 
+Release 2.0's set is the one that run release-2.0 gathered from commit
+c0108b9 with a clean tree. Each timing view there was written in a session
+that loaded one corner only: the tile's fast view gives res_valid a
+clock-to-output of 209.8 ps at its smallest load, the typical 271.3 ps and
+the slow 379.0 ps, so the fast view does not carry slow delays that would
+hide a hold miss at the SoC.
+
 ============================== ===================================================
 File                           Contents
 ============================== ===================================================
