@@ -14,8 +14,9 @@ Ports of cva_top
 ============== ==== ===== ======== ================================================
 Port           Dir  Width Clock    Function
 ============== ==== ===== ======== ================================================
-clk            in   1              core clock, 1.45 GHz
-hclk           in   1              fabric clock, 350 MHz, asynchronous to clk
+clk            in   1              core clock, at most 1.6 GHz
+hclk           in   1              fabric clock, at most 350 MHz, asynchronous to
+                                   clk, with a period of 4 to 24 clk periods
 rst_n          in   1     async    core reset, active low
 hresetn        in   1     hclk     fabric reset, active low, released on hclk
 cost_valid     in   1     clk      a cost word is offered
@@ -88,7 +89,9 @@ cost_ready is low while the core is in reset, while no frame is running,
 between two passes, and once the pass has taken its H x 1280 words. The core
 takes no word of pass p+1 until every result of pass p has left at ``out_``.
 out_valid is low while the core is in reset. Either side may hold its
-valid or ready low for any number of cycles, at any word.
+valid or ready low for any number of cycles, at any word. The DMA must still
+take results while it gives a pass's input, because the core takes only
+about three rows of a pass ahead of its results.
 
 Function of a pass
 ------------------
@@ -206,10 +209,10 @@ and nothing starts, when BUSY is 1, when CORE_RESET is 1, or when CONFIG holds
 ROWS outside 1 to 800 or PASSES outside 1 to 4. Otherwise the fabric passes
 CONFIG, SHIFT and SET, as they stand in the data phase of the write, to the
 core in one handshake and holds the write with wait states until the core
-has captured them. BUSY is then already 1, and the frame's first cost word
-may be taken about 70 clk cycles after the START was put on the bus, once
-layer 0 of the set has been sent to the tiles (73 cycles in run
-full-frame-1). The other bits of CTRL are ignored.
+has captured them. BUSY is then already 1. Once layer 0 of the set has been
+sent to the tiles, cost_ready rises for the frame's first word, within two
+hclk cycles and 64 clk cycles of the START's address phase. The other bits
+of CTRL are ignored.
 
 BUSY is 1 from a START until the last result word of the frame's last pass
 has been taken at ``out_``. CORE_RESET is 1 while the core is in reset and for 31
@@ -220,11 +223,13 @@ while BUSY is 1. It keeps that set after the frame's end and reads 0 after a
 core reset. LOW_HELD is 1 while a kernel low half is held (see below).
 
 BUSY, CORE_RESET and HELD_SET cross from clk to hclk through two flops each,
-so STATUS shows the core's state two to three hclk cycles late. CORE_RESET
-rises, and BUSY falls, within four hclk cycles of the core entering reset,
-and CORE_RESET falls within four hclk cycles of its end in the core. BUSY
-falls two clk cycles after the frame's last result word has been taken, and
-within three hclk cycles more in STATUS.
+so STATUS shows the core's state two to three hclk cycles late, counted
+from the clk edge at which the bit changes in the core to the hclk edge that
+ends the read's address phase. CORE_RESET rises, and BUSY falls, within four
+hclk cycles of the core entering reset, and CORE_RESET falls within four
+hclk cycles of its end in the core. BUSY falls at the first clk edge after
+the one that takes the frame's last result word, and within three hclk
+cycles more in STATUS.
 
 Kernel window
 -------------
@@ -238,9 +243,10 @@ writes, low half (haddr[2] = 0) first:
   any low half held before, and ends OKAY at once. Only another low-half
   write, a high-half write to its word that ends OKAY and a fabric reset
   change the held low half. A START and a core reset leave it.
-- A high-half write to the word address of the held low half writes the
-  whole word, {high, low}, into the store and clears LOW_HELD. It is held
-  with wait states until the core has written the word.
+- A high-half write to the word address (set, layer and word, haddr[11:3])
+  of the held low half writes the whole word, {high, low}, into the store
+  and clears LOW_HELD. It is held with wait states until the core has
+  written the word.
 - A high-half write with no low half held, or to another word address than
   the held one, ends with ERROR and writes nothing. The held low half stays.
 - A read, or a write of a byte or a halfword, ends with ERROR and changes
@@ -298,14 +304,16 @@ two STARTs back to back                      the second waits on the bus for the
 START as a frame ends                        ERROR until STATUS shows BUSY at 0, up to two clk
                                              and three hclk cycles after the last result
 START or high half while CORE_RESET is 1     ERROR, without waiting for the core
-START or high half right after a high half   further wait states until the core's acknowledge
-                                             of the first has fallen, then as usual; the same
-                                             after a START
+START or high half right after another       one that passes its checks waits further until
+                                             the core's acknowledge of the first has fallen;
+                                             one that is refused ends as it would alone
 low half, then its high half, back to back   the whole word is written; a low half in its data
                                              phase counts as held
 low half after another low half              replaces it, address included
 high half to another word                    ERROR; the held low half stays
 either half to HELD_SET while BUSY is 1      ERROR; the held low half stays
+either half to HELD_SET as a frame ends      ERROR until STATUS shows BUSY at 0; the held low
+                                             half stays
 either half to the other set in a frame      OKAY, written
 STATUS read as the core changes its bits     each of BUSY, CORE_RESET and HELD_SET may read old
                                              or new; a read two hclk cycles later reads all new
@@ -360,12 +368,16 @@ Port          Core reset alone (rst_n)              Fabric reset alone (hresetn)
 ============= ===================================== =====================================
 cost_ready    low from the core's entry into reset; unchanged, and a running frame goes
               after it, low until a new START opens on
-              a pass
+              a pass. The DMA may withdraw or
+              change an offered word from the
+              core's entry into reset, and must be
+              set up again before the next START,
+              since a word still offered then is
+              taken as the frame's first
 out_valid     low from the core's entry into reset; unchanged
               after it, low until a new frame has a
               result
-out_data      keeps its last word, which means      unchanged
-              nothing while out_valid is low
+out_data      free while out_valid is low           unchanged
 ahb_hreadyout unchanged; a START or high half ends  high from the first hclk edge with
               with ERROR once CORE_RESET is seen    hresetn low; a transfer on the bus is
                                                     abandoned, and transfers offered in
@@ -399,7 +411,9 @@ START               ends with ERROR, and no   the frame may or may not start;   
                     abandoned
 high-half write     ends with ERROR, and the  the word may or may not be        the word may or may not be
                     word may or may not be    written; the AHB transfer is      written; the AHB transfer is
-                    written                   abandoned                         abandoned
+                    written; or ends OKAY if  abandoned                         abandoned
+                    the core had written the
+                    word before the reset
 =================== ========================= ================================= ==============================
 
 No transfer is ever performed twice, and no transfer is invented: the core

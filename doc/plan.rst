@@ -329,7 +329,10 @@ bank conflicts, budgeted at 2%, bring that to about 13.8 cycles, which keeps
 12% in hand. L = 3 would take 18 cycles and L = 2 27, so only L = 4 meets
 the frame rate. The workload testbench measures the cycles a pixel over
 the steady rows of a full-width frame, input always offered and output
-always accepted.
+always accepted. Its bases, and those of the whole-frame run, are random
+walks (steps of -3 to 3 along a row, every third row uniform at random, with
+uniform stretches), since the bank conflicts and so the cycles a pixel
+depend on them.
 
 Floorplan
 ---------

@@ -102,8 +102,9 @@ have no layout, so those figures are estimates.
 Open items and known weaknesses:
 
 - The design is about half the size that the requirements estimate
-  (158,286 synthesized cells over all levels against about 300,000; the
-  tile has 32,428 against about 68,000). The
+  (158,339 synthesized cells over all levels in run release-2.0,
+  4 x 32,428 + 28,627, against about 300,000; the tile has 32,428 against
+  about 68,000). The
   size stands at the first synthesis with four lanes a tile, with every unit
   of the plan present.
 - The top's 11 core chains hold 1,005 to 1,007 flops, since the pixel
