@@ -33,7 +33,7 @@ uncertainty_ns = [0.008, 0.020]
 [[timing.clock]]
 name = "hclk"
 modes = ["func"]
-period_ns = 2.8572
+period_ns = 2.85714
 uncertainty_ns = [0.008, 0.080]
 
 # Scan shift, 100 MHz on both clock ports
