@@ -6,7 +6,7 @@ create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-create_clock -name hclk -period 2857.2 [get_ports hclk]
+create_clock -name hclk -period 2857.14 [get_ports hclk]
 set_clock_uncertainty -setup 80 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 

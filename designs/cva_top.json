@@ -41,8 +41,8 @@
     },
     {
       "port": "hclk",
-      "period_ns": 2.8572,
-      "target_ns": 2.8572
+      "period_ns": 2.85714,
+      "target_ns": 2.85714
     }
   ],
   "reset": {

@@ -101,7 +101,7 @@ Clocks and crossings
 Clock   Port   func       shift  Setup uncertainty    Hold uncertainty
 ======= ====== ========== ====== ==================== ===================
 clk     clk    625 ps     10 ns  20 ps                8 ps
-hclk    hclk   2857.2 ps  10 ns  80 ps                8 ps
+hclk    hclk   2857.14 ps 10 ns  80 ps                8 ps
 ======= ====== ========== ====== ==================== ===================
 
 Cells and nets carry 5% OCV, and the SRAMs 10%. clk and hclk need no phase

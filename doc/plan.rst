@@ -180,7 +180,7 @@ Clocks and resets
 Clock       Port   Period     Domain
 =========== ====== ========== ==========================================
 clk         clk    625 ps     tiles, spine, cost and output ports
-hclk        hclk   2857.2 ps  AHB-Lite slave and registers
+hclk        hclk   2857.14 ps AHB-Lite slave and registers
 shift       both   10 ns      scan shift, both clocks from the tester
 =========== ====== ========== ==========================================
 

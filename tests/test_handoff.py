@@ -10,7 +10,7 @@ from handoff import HandoffError, check_clocks  # noqa: E402
 
 SDC = """# cva_top, functional mode (times in ps, loads in fF)
 create_clock -name clk -period 625 [get_ports clk]
-create_clock -name hclk -period 2857.2 [get_ports hclk]
+create_clock -name hclk -period 2857.14 [get_ports hclk]
 """
 
 
@@ -25,7 +25,7 @@ class Clocks(unittest.TestCase):
         self.folder.cleanup()
 
     def test_release_period_passes(self):
-        check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"clk": 625.0, "hclk": 2857.2})
+        check_clocks(self.sdc, "cva_top/cva_top.func.sdc", {"clk": 625.0, "hclk": 2857.14})
 
     def test_old_period_fails(self):
         self.sdc.write_text(SDC.replace("-period 625 ", "-period 689.66 "))
