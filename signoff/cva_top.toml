@@ -110,10 +110,13 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY alike, so only htrans[1] is read"
 
-# Merged valid stages of the soft-argmin pipeline
+# The divider's valid chain in the soft-argmin
+# Without this entry the rtl check finds no partner for div_valid[1], nor for
+# the netlist's s4_valid, and compares the rest of the chain as different. The
+# netlist keeps every stage as a register of its own.
 [[retimed]]
-registers = ["u_output.u_softargmin.*"]
-reason = "synthesis merges the soft-argmin's valid stages, which are equal from reset on, into s4_valid; the equivalence checker proves the synthesized netlist equal to the RTL"
+registers = ["u_output.u_softargmin.div_valid"]
+reason = "the rtl check does not pair the divider's valid stages, whose first element is the wire s4_valid, with the netlist's registers by name; the equivalence checker proves the synthesized netlist equal to the RTL, and sign-off's equiv proves the final netlist equal to it"
 
 # Planted faults, each undoing the fix of one serious design review finding
 [[fault]]
