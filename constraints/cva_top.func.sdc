@@ -12,7 +12,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Mode
 # Functional mode holds scan_en low: the scan muxes pass D, the clock gates
-# follow their enables and the SRAM enables are free.
+# follow their enables and the SRAM enables are free. scan_en is a static pin
+# here, so it has no budget in this mode; the shift mode times its tree.
 set_case_analysis 0 [get_ports scan_en]
 
 # Derates
@@ -60,8 +61,8 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
   }
 }
-set_input_delay {*}$core -max 100 [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 

@@ -11,9 +11,11 @@ set_clock_uncertainty -setup 80 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Mode
-# Shift mode holds scan_en high: the scan muxes pass SI, every clock gate is
-# open and every SRAM enable is off.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so this mode times shift (scan_en high: the scan muxes
+# pass SI, every clock gate is open and every SRAM enable is off), the capture
+# cycles at the tester's clock, and scan_en itself switching between them.
+# Its tree to the scan muxes, clock gates, SRAM enable gates, scan output gates
+# and the four tiles' scan_en pins is timed for setup and hold from the port.
 
 # Derates
 set_timing_derate -early 0.95
@@ -31,9 +33,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# clk: scan chains
+# clk: scan chains and scan_en
 # The tester takes 40% of the shift period on each side. Chain 11 holds the
-# hclk registers.
+# hclk registers. The tiles' own constraints leave 4500 ps outside the tile
+# for scan_en, so the top's tree to their pins may take 500 ps.
 set fabric_chain 11
 set core_scan_in {}
 set core_scan_out {}
@@ -58,11 +61,16 @@ set_output_delay {*}$core -min 0 $result_outputs
 set_input_delay {*}$core -max 275 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
-# hclk: scan chain 11
+# hclk: scan chain 11 and scan_en
+# scan_en also reaches chain 11, the fabric's clock gates and scan_out[11], so
+# the tester's 4000 ps are given against hclk as well, and each domain's loads
+# get their hold check against their own clock.
 set_input_delay {*}$fabric -max 4000 [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max 4000 [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
+set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # hclk: AHB-Lite slave, with its functional budgets
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
@@ -73,12 +81,14 @@ set_output_delay {*}$fabric -max 1400 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Crossings between clk and hclk
-# No chain mixes the two clocks, so the functional crossings are the only
-# paths between them. They keep their functional bound of one core period, and
-# hold has no meaning between clocks that the tester may skew.
+# No chain mixes the two clocks, so the functional crossings and scan_en are
+# the only paths between them. The crossings keep their functional bound of
+# one core period, which starts at their registers: scan_en, which the tester
+# drives against both clocks, is timed at the shift period into either domain.
+# Hold has no meaning between clocks that the tester may skew.
 set core_period 625
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

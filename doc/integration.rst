@@ -80,9 +80,9 @@ cost_ready, out_valid, out_data              clk   275 ps output      275 ps out
 ahb_hsel, haddr, htrans, hwrite, hsize,      hclk  1.4 ns input       1.4 ns input
 hwdata, hready, and hresetn
 ahb_hreadyout, hresp, hrdata                 hclk  1.4 ns output      1.4 ns output
-scan_en, and scan_in and scan_out of every   clk   100 ps             4 ns
-chain but 11
+scan_in and scan_out of every chain but 11   clk   100 ps             4 ns
 scan_in[11], scan_out[11]                    hclk  100 ps             4 ns
+scan_en                                      clk   held at 0          4 ns input
 rst_n                                        none  625 ps at most     625 ps at most
 ============================================ ===== ================== ==================
 
@@ -181,7 +181,18 @@ chain mixes the two clocks or ends on a synchronizer's first stage.
 In shift, scan_en is 1 and both clock pins run at 100 MHz from the tester,
 which has 4 ns on each side. scan_en opens every clock gate and holds every
 SRAM's chip and write enables off. In functional mode scan_en is 0 and every
-scan_out is low. No test patterns are delivered. Because the chain lengths
+scan_out is low. The SoC must tie scan_en to 0 in use, since the functional
+constraints hold it there and time no path from it. The shift constraints
+leave scan_en free, so they time its switching between shift and capture on
+the tester's clock, for setup and hold, from the pin through the channel to
+the spine's scan muxes, clock gates, SRAM enable gates and scan output
+gates, and to the four tiles' scan_en pins. The tiles' pins hang on a
+branch of their own from the port buffer, because each tile's constraints
+leave only 4.5 ns of the 100 MHz period outside it for scan_en. The flat
+timing of run scan-en-2 reads an arrival at the tiles' first scan_en loads
+of 4,308 to 4,411 ps at SS after the tiles' mean clock arrival, and a worst
+slack on paths from scan_en of +1,154.7 ps for setup at SS and +9.5 ps for
+hold at FF. No test patterns are delivered. Because the chain lengths
 and the flops on every chain differ from 1.3's, patterns made for 1.3 do not
 apply, and they must be generated again from 2.0's netlists.
 

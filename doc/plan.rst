@@ -238,6 +238,24 @@ From release 2.0 the tile's functional constraints free scan_en themselves,
 so the layout's repair sees the same arcs as sign-off, and the chain ends
 get 300 ps outside the tile (the top measured 283 ps in release 1.3).
 
+scan_en itself switches only on the tester's clock, between shift and the
+capture cycles. The top's functional mode holds it at 0, as the SoC ties it
+in use, and gives it no budget. The top's shift mode leaves it free, so that
+mode times shift and capture at 100 MHz together with the tree from the
+scan_en pin through the channel to the spine's scan muxes, the clock gates'
+SE pins, the kernel SRAMs' enable gates, the scan output gates and the four
+tiles' scan_en pins, for setup and hold. The tester drives scan_en against
+both clocks, so it gets the tester's 4 ns against clk and against hclk, and
+in this mode the crossings' bound of one core period starts at their
+registers. Each tile is timed there through its timing view (a setup of
+about 1 ns on scan_en at SS). The tile's own constraints bound its inside by
+5.5 ns and leave 4.5 ns outside, so the top's tree to a tile pin may take
+500 ps. The tile pins therefore hang on a branch of their own from the port
+buffer, since the tree along the spine's scan flops took up to 1,062 ps to
+reach them. The flat timing times every path from scan_en into the tiles'
+flops and holds the arrival at each tile's first scan_en load to 4.5 ns
+after the mean clock arrival at that tile's registers.
+
 Cell list
 ---------
 

@@ -7,6 +7,11 @@ import sys
 
 FIELDS = ("worst_setup", "tns_setup", "violations_setup", "worst_hold", "tns_hold", "violations_hold")
 
+# scan_en is timed in the shift mode only, and the tiles' constraints leave it
+# 4500 ps outside each tile.
+SCAN_EN_MODES = ("shift",)
+SCAN_EN_OUTSIDE_PS = 4500.0
+
 
 def read_summary(path):
     values = {}
@@ -25,6 +30,31 @@ def read_summary(path):
     if values.get("units") != "ps":
         sys.exit(f"flat_timing: {path} gives times in {values.get('units')}, not ps")
     return values
+
+
+def number(run, key):
+    try:
+        return float(run[key])
+    except (KeyError, ValueError):
+        sys.exit(f"flat_timing: {run['file']} has no number for {key}, so scan_en is not timed there")
+
+
+def check_scan_en(run):
+    """Slack of the paths from scan_en, and its arrival at each tile against the tile's budget."""
+    failed = False
+    outside = {key[len("scan_en_outside_"):]: number(run, key) for key in run if key.startswith("scan_en_outside_")}
+    if not outside:
+        sys.exit(f"flat_timing: {run['file']} gives no arrival of scan_en at the tiles")
+    for tile, value in sorted(outside.items()):
+        over = value > SCAN_EN_OUTSIDE_PS
+        print(f"{run['corner']:<6} {run['mode']:<6} {tile:<8} {value:>8.1f} {SCAN_EN_OUTSIDE_PS:>7.0f}"
+              f"{'  over' if over else ''}")
+        failed |= over
+    for check in ("setup", "hold"):
+        slack = number(run, f"scan_en_{check}")
+        print(f"{run['corner']:<6} {run['mode']:<6} worst {check} slack from scan_en {slack:.1f} ps")
+        failed |= slack < 0
+    return failed
 
 
 def worst_paths(path, count):
@@ -89,6 +119,11 @@ def main():
             print(f"\nworst {check} paths, {run['corner']} {run['mode']}:")
             for slack, start, end in worst_paths(f"{run['file']}.{check}_paths", args.paths):
                 print(f"  {slack:8.1f}  {start} -> {end}")
+    print(f"\n{'corner':<6} {'mode':<6} {'scan_en':<8} {'outside':>8} {'budget':>7}  (ps, each tile)")
+    for run in runs:
+        if run["mode"] not in SCAN_EN_MODES:
+            continue
+        failed |= check_scan_en(run)
     print(f"\nflat_timing: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 

@@ -111,6 +111,69 @@ foreach clock [all_clocks] {
   puts $handle "latency_$name $low $high $spread"
 }
 
+# scan_en into each tile
+# The tile's constraints leave 4500 ps outside it for scan_en, counted from
+# the mean clock arrival at its registers, so the arrival at the tile's first
+# scan_en load is taken against that mean. A mode that holds scan_en by case
+# analysis gives no arrival and no path.
+proc worst_arrival {pins edge} {
+  set worst ""
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+      if {$path eq "NULL"} {
+        continue
+      }
+      set arrival [$path arrival]
+      if {abs($arrival) > 1e-6} {
+        continue
+      }
+      if {$worst eq "" || $arrival > $worst} {
+        set worst $arrival
+      }
+    }
+  }
+  return $worst
+}
+
+set clock_pins [all_registers -clock_pins]
+foreach tile $tiles {
+  set loads [get_pins -of_objects [get_nets $tile/scan_en] -filter "direction == input && is_hierarchical == false"]
+  set arrival [worst_arrival $loads rise]
+  set fall [worst_arrival $loads fall]
+  if {$fall ne "" && ($arrival eq "" || $fall > $arrival)} {
+    set arrival $fall
+  }
+  set sum 0.0
+  set count 0
+  foreach pin $clock_pins {
+    if {![string match $tile/* [get_full_name $pin]]} {
+      continue
+    }
+    set clock_arrival [worst_arrival [list $pin] rise]
+    if {$clock_arrival ne ""} {
+      set sum [expr {$sum + $clock_arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "flat_timing: no clocked register in $tile"
+  }
+  if {$arrival eq ""} {
+    puts $handle "scan_en_outside_$tile none"
+  } else {
+    puts $handle "scan_en_outside_$tile [sta::format_time [expr {$arrival - $sum / $count}] 3]"
+  }
+}
+foreach {check kind} {setup max hold min} {
+  set ends [find_timing_paths -from [get_ports scan_en] -path_delay $kind -group_path_count 1]
+  if {[llength $ends] == 0} {
+    puts $handle "scan_en_$check none"
+  } else {
+    puts $handle "scan_en_$check [sta::format_time [[lindex $ends 0] slack] 3]"
+  }
+}
+
 foreach {check kind} {setup max hold min} {
   puts $handle "worst_$check [sta::worst_slack -$kind]"
   puts $handle "tns_$check [sta::total_negative_slack -$kind]"

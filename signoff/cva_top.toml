@@ -21,9 +21,9 @@ name = "shift"
 sdc = ["constraints/cva_top.shift.sdc"]
 
 # Scan chain ends: timed in func at the core clock with 0.1 ns at the port,
-# and with the tester's 40% of the period in shift
+# and with the tester's 40% of the period in shift, where scan_en is timed too
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]

@@ -14,7 +14,25 @@ estimate_parasitics -placement
 # slew for the routed wires, and the scan_en tree is then kept as built, since
 # later repairs see little or no timing on it and would shrink it.
 unset_case_analysis [get_ports scan_en]
+
+# scan_en pins of blocks, on a branch of their own
+# Placement has already buffered scan_en, so the pins are moved back to the
+# port's net first, and get one buffer of their own after the port buffer.
+if {[info exists scan_enable_branch]} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm scan_en] getNet]
+  foreach pin [get_pins $scan_enable_branch] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    $iterm disconnect
+    $iterm connect $root
+  }
+}
 buffer_ports -inputs -outputs
+if {[info exists scan_enable_branch]} {
+  set branch [insert_buffer -buffer_cell $scan_enable_branch_cell -load_pins [get_pins $scan_enable_branch] \
+    -buffer_name scan_en_branch -net_name scan_en_branch]
+  puts "repair: scan_en branch [get_full_name $branch] to [llength [get_pins $scan_enable_branch]] block pins"
+}
 repair_design -slew_margin $repair_slew_margin
 
 set scan_tree [scan_enable_tree]

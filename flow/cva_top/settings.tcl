@@ -71,6 +71,14 @@ set sync_second_stage second_stage
 set spare_fraction 0.01
 set spare_keepout 3.0
 
+# scan_en branch
+# The tiles' constraints leave scan_en 4500 ps of the shift period outside
+# them, 500 ps past the tester's 4000 ps. Buffered for slew along every
+# scan flop of the spine, the tree took up to 1,062 ps at SS to reach a tile,
+# so the four tile pins get a branch of their own from the port buffer.
+set scan_enable_branch {u_tile*/scan_en}
+set scan_enable_branch_cell BUFx12_ASAP7_75t_L
+
 # Placement
 # Slew repair keeps this many percent in hand for the routed wires.
 set repair_slew_margin 15
