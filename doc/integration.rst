@@ -367,13 +367,13 @@ chain, and the scan check passes over every ``spare_`` name. A fix that
 gives a spare flop a function must therefore stitch it into a chain and
 rename it, or the check will not see it.
 
-In run grade-2 the stage put 29 groups (348 cells, 0.99% of 35,147 cells)
-into the tile and 26 groups (312 cells, 0.99% of 31,416 cells) into the top.
-The tables below count as a spare every cell whose inputs are all on a
-tie-low net and whose outputs load nothing, whatever its name, so a group
-that a fix has used shows fewer cells. They are written by ``make
-spare-tables`` (``scripts/spare_table.py``) from the final DEF of each level
-of run grade-2, where every group is whole. Group centres are in the level's
+In run scan-en-2 the stage put 29 groups (348 cells, 0.99% of 35,147 cells)
+into the tile, as in run grade-2, and 26 groups (312 cells, 0.99% of 31,390
+cells) into the top. The tables below count as a spare every cell whose
+inputs are all on a tie-low net and whose outputs load nothing, whatever its
+name, so a group that a fix has used shows fewer cells. They are written by
+``make spare-tables`` (``scripts/spare_table.py``) from the final DEF of each
+level of run scan-en-2, where every group is whole. Group centres are in the level's
 own coordinates.
 
 cva_tile: 29 groups, 348 cells (29 AND2x2_ASAP7_75t_R, 29 AO22x1_ASAP7_75t_R, 29 AOI21x1_ASAP7_75t_R, 29 BUFx2_ASAP7_75t_R, 29 INVx2_ASAP7_75t_R, 29 NAND2x1_ASAP7_75t_R, 29 NOR2x1_ASAP7_75t_R, 29 OAI21x1_ASAP7_75t_R, 29 OR2x2_ASAP7_75t_R, 29 SDFHx1_ASAP7_75t_R, 29 TIELOx1_ASAP7_75t_R, 29 XOR2x1_ASAP7_75t_R).
@@ -417,30 +417,30 @@ cva_top: 26 groups, 312 cells (26 AND2x2_ASAP7_75t_R, 26 AO22x1_ASAP7_75t_R, 26 
 ====================== ================== =====
 Tie cell               Centre (um)        Cells
 ====================== ================== =====
-spare_g0_tie           237.5, 18.4        12
-spare_g1_tie           237.4, 55.2        12
-spare_g2_tie           237.5, 128.1       12
-spare_g3_tie           18.1, 164.9        12
-spare_g4_tie           55.1, 164.8        12
-spare_g5_tie           127.9, 164.8       12
-spare_g6_tie           163.7, 164.7       12
-spare_g7_tie           200.6, 164.8       12
-spare_g8_tie           273.8, 164.6       12
+spare_g0_tie           237.2, 18.5        12
+spare_g1_tie           237.5, 55.1        12
+spare_g2_tie           237.6, 128.1       12
+spare_g3_tie           18.1, 165.0        12
+spare_g4_tie           55.0, 165.1        12
+spare_g5_tie           127.7, 164.8       12
+spare_g6_tie           164.5, 164.9       12
+spare_g7_tie           200.7, 164.7       12
+spare_g8_tie           274.1, 164.7       12
 spare_g9_tie           310.5, 164.7       12
-spare_g10_tie          347.4, 164.6       12
-spare_g11_tie          420.3, 164.9       12
-spare_g12_tie          456.6, 164.8       12
-spare_g13_tie          18.4, 201.1        12
-spare_g14_tie          54.9, 200.9        12
-spare_g15_tie          127.8, 201.1       12
-spare_g16_tie          164.5, 200.9       12
-spare_g17_tie          200.9, 201.0       12
-spare_g18_tie          273.9, 201.0       12
-spare_g19_tie          310.1, 200.3       12
-spare_g20_tie          346.9, 201.0       12
-spare_g21_tie          420.0, 201.1       12
-spare_g22_tie          456.8, 201.0       12
-spare_g23_tie          237.4, 237.8       12
+spare_g10_tie          347.7, 164.7       12
+spare_g11_tie          420.3, 164.8       12
+spare_g12_tie          456.9, 165.0       12
+spare_g13_tie          18.3, 201.0        12
+spare_g14_tie          55.1, 200.9        12
+spare_g15_tie          127.9, 201.1       12
+spare_g16_tie          164.4, 201.0       12
+spare_g17_tie          201.6, 201.4       12
+spare_g18_tie          274.5, 201.0       12
+spare_g19_tie          309.9, 201.1       12
+spare_g20_tie          347.0, 201.2       12
+spare_g21_tie          421.1, 201.1       12
+spare_g22_tie          457.3, 201.0       12
+spare_g23_tie          237.4, 237.7       12
 spare_g24_tie          237.4, 310.6       12
-spare_g25_tie          237.3, 347.5       12
+spare_g25_tie          237.3, 347.4       12
 ====================== ================== =====

@@ -1,4 +1,4 @@
-# Hand-off set of release 2.0 (make handoff) with its manifest: views, constraints of each
+# Hand-off set of release 2.1 (make handoff) with its manifest: views, constraints of each
 # mode and the cell list
 
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -26,7 +26,7 @@ handoff_files = $(1)/$(1).gds=$(BUILD)/$(1)/views/$(1).gds \
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_views,$(level))) scripts/handoff.py
 	$(PYTHON) scripts/cell_list.py --check
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" $(addprefix --clock ,$(HANDOFF_CLOCKS)) \
-	  --note "release 2.0, the 1.6 GHz grade: timing views at a core clock of 625 ps, a drop-in for release 1.3" \
+	  --note "release 2.1, the 1.6 GHz grade: timing views at a core clock of 625 ps, a drop-in for release 1.3; its tile is release 2.0's" \
 	  --note "the slow, typical and fast SPEF of a level are one extraction with the kit's only rules (rcx_patterns.rules)" \
 	  --note "cva_top's SPEF holds the top's own nets; each tile copy takes cva_tile's SPEF under its instance" \
 	  --note "the SRAM macros have typical timing only and no layout, so the GDS leaves them as empty cells" \

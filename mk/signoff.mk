@@ -1,4 +1,4 @@
-# Release 2.0's sign-off from a clean build (make signoff; SIGNOFF_ARGS=--release
+# The release's sign-off from a clean build (make signoff; SIGNOFF_ARGS=--release
 # adds the release bars). Release 1.3's layouts are rebuilt from its own
 # commit and held to their sums first (mk/releases.mk), because the tile's and
 # the top's drop-in checks compare against them. Then the whole sign-off of

@@ -125,4 +125,10 @@ rc20          cva_top  flat timing    +31.7   0     +6.7  n/a      n/a     n/a  
 release-2.0   cva_tile sign-off       +56.2   0     +6.4  n/a      0       5,923    release-2.0.rst
 release-2.0   cva_top  sign-off       +31.7   0     +6.1  n/a      0       6,247    release-2.0.rst
 release-2.0   cva_top  flat timing    +31.7   0     +6.7  n/a      n/a     n/a      release-2.0.rst
+scan-en-1     cva_top  ECO            +32.5   0     +6.2  0        0       6,374    scan-en.rst
+scan-en-1     cva_top  flat timing    +18.9   0     +6.7  n/a      n/a     n/a      scan-en.rst
+scan-en-2     cva_top  ECO            +24.5   0     +6.2  0        0       6,269    scan-en.rst
+scan-en-2     cva_top  flat timing    +20.8   0     +6.2  n/a      n/a     n/a      scan-en.rst
+rc21          cva_tile sign-off       +56.2   0     +6.4  n/a      0       5,923    scan-en.rst
+rc21          cva_top  sign-off       +24.5   0     +6.1  n/a      0       6,270    scan-en.rst
 ============= ======== ============== ======= ===== ===== ======== ======= ======== ===================

@@ -26,19 +26,19 @@ cva_tile_round,synth_cells,30748
 cva_tile_round,timed_endpoints,36951
 cva_tile_round,wire_length_um,442669
 cva_top,bench_cycles_per_pixel,13.523
-cva_top,cell_area_um2,6247.31
+cva_top,cell_area_um2,6270.17
 cva_top,core_area_um2,179153
 cva_top,die_area_um2,179420
-cva_top,excepted_endpoints,480
-cva_top,exceptions,14
-cva_top,hold_slack_ns,0.006111
+cva_top,excepted_endpoints,11980
+cva_top,exceptions,13
+cva_top,hold_slack_ns,0.006148
 cva_top,max_delays_ns,0.625
 cva_top,period_ns,0.625
-cva_top,power_mw,254.311
-cva_top,setup_slack_ns,0.031709
+cva_top,power_mw,254.373
+cva_top,setup_slack_ns,0.02452
 cva_top,synth_cells,28627
-cva_top,timed_endpoints,49318
-cva_top,wire_length_um,465230
+cva_top,timed_endpoints,60774
+cva_top,wire_length_um,467250
 cva_top_revision,bench_cycles_per_pixel,13.522
 cva_top_revision,cell_area_um2,5653
 cva_top_revision,core_area_um2,179153

@@ -1,4 +1,4 @@
-# Reacher-CVA top, four tiles around the spine: release 2.0, the 1.6 GHz grade
+# Reacher-CVA top, four tiles around the spine: release 2.1, the 1.6 GHz grade
 include = ["signoff/cva_top.limits.toml", "signoff/cva_top.bumps.toml"]
 design = "designs/cva_top.json"
 
@@ -195,4 +195,4 @@ says = "not proved: the induction step of pass_opens_empty fails"
 [frozen]
 start = "$drop_in/cva_top/13_revision.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out anew on all layers and keeps release 1.3's ports, pin shapes, pin order and outline, so that it drops into the same socket"
+reason = "the 1.6 GHz grade is laid out anew on all layers and keeps release 1.3's ports, pin shapes, pin order and outline, so that it drops into the same socket"
