@@ -10,22 +10,25 @@ merge. Signals use M2 to M7, and M8 and M9 carry the power grid over the
 whole die, so the SoC routes nothing across the block. The behaviour at the
 ports is in the interface document.
 
-This is release 2.0, the 1.6 GHz grade. The core clock runs at 625 ps at SS,
+This is release 2.1, the 1.6 GHz grade. The core clock runs at 625 ps at SS,
 0.63 V and 100 C, and every other requirement is as in release 1.3. Release
-2.0 is a drop-in for release 1.3 and replaces it for every later use. The
+2.1 is a drop-in for release 1.3 and replaces releases 1.3 and 2.0 for every
+later use. It has release 2.0's RTL and tile, byte for byte, and a top laid
+out again under corrected constraints: hclk at 2857.14 ps and scan_en timed
+in the shift mode, with the tile pins on a branch of their own. The
 function and ID ("CVA2"), the ports, pins, pin order and outline of both
 levels, and the chain counts (8 a tile, 44 at the top) are 1.3's, so the
 SoC's floorplan, package and tester pin map stay as they are. Inside the
 outlines both levels are laid out anew from RTL on all layers. The chain
 lengths therefore change, and test patterns must be generated again from
-2.0's netlists.
+2.1's netlists.
 
 Each figure below names the run that measured it, as listed in the table of
-runs. Run grade-2 is the layout of the release 2.0 RTL, and its figures are
-the flow's own reports or our checks on its layouts. Where sign-off has not
-yet measured a figure for 2.0, release 1.3's figure is given and marked as
-1.3's. Releases 1.0 to 1.3 are rebuilt from their own commits, as the run
-record "Releases" describes under "Rebuilding a release".
+runs. Run grade-2 laid out the release 2.0 RTL, whose tile 2.1 keeps, and
+run scan-en-2 laid out 2.1's top; their figures are the flow's own reports
+or our checks on those layouts. Run release-2.1 signed off both levels.
+Releases 1.0 to 2.0 are rebuilt from their own commits, as the run record
+"Releases" describes under "Rebuilding a release".
 
 Pins
 ----
@@ -155,7 +158,7 @@ Scan is full, with 44 chains of SDFH flops, each between scan_in[n] and
 scan_out[n]. Each tile has eight chains on its own scan ports, which the top
 passes through as chains 8k+12 to 8k+19 for tile k. Chains 0 to 10 hold the
 top's clk flops and chain 11 its hclk flops. The counts are 1.3's, and the
-lengths are 2.0's own:
+lengths are 2.0's own, and 2.1's are the same:
 
 =============== ======== ========================= =========================
 Chains          Clock    Flops a chain in 2.0      Release 1.3
@@ -165,8 +168,8 @@ Chains          Clock    Flops a chain in 2.0      Release 1.3
 8k+12 to 8k+19  clk      780 or 781                761 or 762
 =============== ======== ========================= =========================
 
-The figures of 2.0 come from our scan shift simulation (``make scan``) on
-the netlists of run grade-2, which passed through all 8 chains of the tile
+The figures come from our scan shift simulation (``make scan``) on the
+netlists of runs grade-2 and scan-en-2, which passed through all 8 chains of the tile
 (longest 781 flops) and all 44 chains of the top (longest 1,007). Release
 1.3's are traced by the floorplan check in the final DEF of both levels,
 which is that of run release-1.3. The pixel stages that 2.0 adds at the tile
@@ -194,7 +197,7 @@ of 4,308 to 4,411 ps at SS after the tiles' mean clock arrival, and a worst
 slack on paths from scan_en of +1,154.7 ps for setup at SS and +9.5 ps for
 hold at FF. No test patterns are delivered. Because the chain lengths
 and the flops on every chain differ from 1.3's, patterns made for 1.3 do not
-apply, and they must be generated again from 2.0's netlists.
+apply, and they must be generated again from 2.1's netlists.
 
 Power
 -----
@@ -203,8 +206,9 @@ The power goals of release 2.0 at the workload at 1.6 GHz are 68.5 mW a
 tile and 283.0 mW for the block, which is 0.40 A a rail at 0.7 V. They are
 release 1.1's goals at the same energy a pixel, with the specification's
 fixed allowance for the SRAMs (35.4 mW a tile, 144.4 mW for the block) left
-unscaled. 2.0's power at the workload is measured at sign-off. Release 1.3
-drew 59.80 mW a tile and 246.9 mW in all at 1.45 GHz (run release-1.3).
+unscaled. Release 2.1 draws 61.50 mW a tile and 254.37 mW in all at the
+workload (run release-2.1). Release 1.3 drew 59.80 mW a tile and 246.9 mW
+in all at 1.45 GHz (run release-1.3).
 The power beyond the SRAM allowance follows the workload, and the tile's own
 workload case has random bases, so on smooth disparity maps the skipped
 kernel reads save less than there.
@@ -221,13 +225,14 @@ The static drop per rail is split 1.0% inside a tile, from its M6 supply
 pins, and 2.0% in the top, from the bumps.
 
 ========================= ============= ========================= ==========================
-Drop                      Budget        Release 1.3 at sign-off   Release 2.0
+Drop                      Budget        Release 1.3 at sign-off   Release 2.1 at sign-off
 ========================= ============= ========================= ==========================
-inside a tile             1.0%          0.75% VDD, 0.60% VSS      flow's estimate 1.06% VDD,
-                                        (release-1.3)             0.73% VSS (grade-2),
-                                                                  sign-off to come
-top, from the bumps       2.0%          0.45% VDD (release-1.3)   measured at sign-off
-top, at the tiles' pins   (in the 2.0%) 0.9 mV (0.13%) at most    measured at sign-off
+inside a tile             1.0%          0.75% VDD, 0.60% VSS      0.82% VDD (release-2.1);
+                                        (release-1.3)             flow's estimate 1.06% VDD,
+                                                                  0.73% VSS (grade-2)
+top, from the bumps       2.0%          0.45% VDD (release-1.3)   0.77% VDD, 0.31% VSS
+                                                                  (release-2.1)
+top, at the tiles' pins   (in the 2.0%) 0.9 mV (0.13%) at most    not reported apart
                                         (grid-3)
 ========================= ============= ========================= ==========================
 
@@ -293,9 +298,9 @@ arrival. Release 2.0 keeps that budget at 625 ps, which leaves the tile
 385 ps. The tile's flow report of run grade-2 meets every path of its
 functional constraints at SS with +56.2 ps, this one included. The flat
 timing of the top with its four tiles (``make checks``) times the whole
-path, and runs on 2.0 at sign-off. In release 1.3 it read setup +14.7 ps at
-SS and hold +6.3 ps at FF over all paths (run release-1.3). The path's own
-slack at the pin is not recorded.
+path. In release 2.1 it reads setup +20.8 ps at SS and hold +6.2 ps at FF
+over all functional paths (run release-2.1). The path's own slack at the
+pin is not recorded.
 
 Hand-off set
 ------------
@@ -307,8 +312,9 @@ manifest (the build folder by default). The timing views are at 1.6 GHz.
 The target fails if a level's functional constraints give clk any period
 other than 625 ps.
 
-Release 2.0's set is the one that run release-2.0 gathered from commit
-c0108b9 with a clean tree. Each timing view there was written in a session
+Release 2.1's set is the one that run release-2.1 gathered from commit
+538c1d1 with a clean tree. Its tile views are release 2.0's. Each timing
+view there was written in a session
 that loaded one corner only: the tile's fast view gives res_valid a
 clock-to-output of 209.8 ps at its smallest load, the typical 271.3 ps and
 the slow 379.0 ps, so the fast view does not carry slow delays that would
@@ -345,7 +351,8 @@ lacks what its kind must hold (a GDS header, the level's MACRO, cell, DESIGN
 or module name), or when the approved list differs from what the script
 writes from the installed kit.
 
-The router left no marker at either level in run grade-2. Both levels are
+The router left no marker at either level in runs grade-2 and scan-en-2.
+Both levels are
 checked against the kit's DRC deck at sign-off, which runs it on a draw of
 windows, about a fifth of each die, so the rest is not checked.
 

@@ -1,10 +1,10 @@
-# Releases, rebuilt from their own commits (make release-2.0, or make
+# Releases, rebuilt from their own commits (make release-2.1, or make
 # rebuild-release RELEASE=1.3). Each is checked out as a git worktree under
 # build/releases/NAME with an empty build folder of its own, and that commit's
 # own make targets lay it out there. The layouts are then held to the sums
 # committed in runs/release-NAME.sha256, where a release has them.
 
-RELEASES := 1.0 1.1 1.2 1.3 2.0
+RELEASES := 1.0 1.1 1.2 1.3 2.0 2.1
 RELEASES_DIR := $(BUILD)/releases
 RELEASE_JOBS ?= 2
 
@@ -14,17 +14,19 @@ RELEASE_COMMIT_1.1 := 404e9d8ca533b274bac143b0afecbf99adefcac2
 RELEASE_COMMIT_1.2 := 612f1bf63bd1af7a79a53d1a3ff8dd7a4722b672
 RELEASE_COMMIT_1.3 := 065734eeb4d82d29736578990278b9166176f1c7
 RELEASE_COMMIT_2.0 := c0108b9e26e61266e3b8543fe7218266003150be
+RELEASE_COMMIT_2.1 := 538c1d1e049bfeac1bd99318190d865256235258
 
 # The release's own targets that build its layouts and GDS. Release 1.2's
 # round-base and release 1.3's round-base and base stamp check the layouts
-# that each ECO starts from against the sums that its commit holds. Release
-# 2.0 is laid out from RTL; its sign-off (make signoff in its commit) is not
-# part of a rebuild.
+# that each ECO starts from against the sums that its commit holds. Releases
+# 2.0 and 2.1 are laid out from RTL; their sign-off (make signoff in their
+# commit) is not part of a rebuild.
 RELEASE_TARGETS_1.0 := route views
 RELEASE_TARGETS_1.1 := route views
 RELEASE_TARGETS_1.2 := round round-base
 RELEASE_TARGETS_1.3 := revision round-base
 RELEASE_TARGETS_2.0 := route-tile views-tile route-top views-top
+RELEASE_TARGETS_2.1 := route-tile views-tile route-top views-top
 
 # Sums of each release's final layouts, paths in its build folder. Release
 # 1.0's layouts have none.
@@ -32,6 +34,7 @@ RELEASE_SUMS_1.1 := runs/release-1.1.sha256
 RELEASE_SUMS_1.2 := runs/release-1.2.sha256
 RELEASE_SUMS_1.3 := runs/release-1.3.sha256
 RELEASE_SUMS_2.0 := runs/release-2.0.sha256
+RELEASE_SUMS_2.1 := runs/release-2.1.sha256
 
 # Check-out, layout and sums of release $(1). A worktree left from an earlier
 # run is used again only if it holds the release commit unchanged; the build

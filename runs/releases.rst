@@ -24,6 +24,9 @@ Release Commit       Run           Verdicts                                  Rec
 2.0     c0108b9e26e6 release-2.0   SIGNOFF PASS cva_tile (31 passed) and     release-2.0.rst
                                    cva_top (32 passed), lock included; own
                                    checks pass; 1.6 GHz grade
+2.1     538c1d1e049b release-2.1   SIGNOFF PASS cva_tile (31 passed) and     release-2.1.rst
+                                   cva_top (32 passed), lock included; own
+                                   checks pass; 2.0 with corrected top
 ======= ============ ============= ========================================= ==================
 
 Release 2.0 is the 1.6 GHz grade (625 ps at SS), a drop-in for release 1.3
@@ -32,6 +35,13 @@ from 065734e and held its layouts to runs/release-1.3.sha256 as the drop-in
 start, laid out 2.0 from RTL and signed off cva_tile and cva_top with the
 release bars and the lock (runs/release-2.0.rst). Release 2.0 replaces
 release 1.3 for every later use.
+
+Release 2.1 is release 2.0 with the top's constraints and sign-off
+configuration corrected (hclk at 2857.14 ps, scan_en timed in the shift
+mode, the soft-argmin proved register by register). Its RTL and tile are
+2.0's, and its top is laid out again from synthesis (runs/scan-en.rst). Its
+release run did as 2.0's did (runs/release-2.1.rst). Release 2.1 replaces
+releases 1.3 and 2.0 for every later use.
 
 Release 1.0's commit was checked out again while 1.1 was built: synthesis of
 both levels gave netlists byte for byte equal to those of run release-1.0.
@@ -59,7 +69,7 @@ Rebuilding a release
 --------------------
 
 Each release is rebuilt from its own commit with ``make release-1.3`` (or
-``make rebuild-release RELEASE=1.3``, and likewise for 1.0 to 1.2 and 2.0). The target
+``make rebuild-release RELEASE=1.3``, and likewise for 1.0 to 1.2, 2.0 and 2.1). The target
 checks the commit out as a git worktree under build/releases/1.3, with an
 empty build folder of its own, and runs that commit's own make targets there:
 
@@ -71,6 +81,8 @@ Release Targets                   Sums checked afterwards
 1.2     ``round round-base``      runs/release-1.2.sha256 (DEF, database)
 1.3     ``revision round-base``   runs/release-1.3.sha256 (DEF, database, GDS)
 2.0     ``route-tile views-tile   runs/release-2.0.sha256 (DEF, database, GDS)
+        route-top views-top``
+2.1     ``route-tile views-tile   runs/release-2.1.sha256 (DEF, database, GDS)
         route-top views-top``
 ======= ========================= ============================================
 
