@@ -163,11 +163,10 @@ floorplan, cell-list and netlist checks, the early sign-off of each placed
 level, holds the routed levels to slack and router markers, proves the
 routed netlists equal to the RTL and runs the mutant proofs. The rebuilds of
 releases 1.1 to 1.3 have left CI; they run in the release run (`make
-signoff`) and by their own targets. `.ci/run` in a clean clone of commit 06b1c86
-(the release record; later commits change only documents), with an empty
-HOME, passed in 22.5 minutes on an otherwise idle machine, and its final
-DEF, database and GDS of both levels matched runs/release-2.0.sha256 (19.3
-minutes for commit 95e9a3f).
+signoff`) and by their own targets. `.ci/run` in a clean clone of commit c5955c0
+(the release 2.1 record; later commits change only documents), with an empty
+HOME, passed in 11.6 minutes on an otherwise idle machine, and its final
+DEF, database and GDS of both levels matched runs/release-2.1.sha256.
 
 | Command | What it does |
 | --- | --- |
