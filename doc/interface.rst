@@ -210,9 +210,12 @@ ROWS outside 1 to 800 or PASSES outside 1 to 4. Otherwise the fabric passes
 CONFIG, SHIFT and SET, as they stand in the data phase of the write, to the
 core in one handshake and holds the write with wait states until the core
 has captured them. BUSY is then already 1. Once layer 0 of the set has been
-sent to the tiles, cost_ready rises for the frame's first word, within two
-hclk cycles and 64 clk cycles of the START's address phase. The other bits
-of CTRL are ignored.
+sent to the tiles, cost_ready rises for the frame's first word. If the START
+waits for no earlier command's acknowledge, it does so within two hclk cycles
+and 64 clk cycles of the START's address phase. In every case, including a
+START that waits for the acknowledge of a high half or of a handshake
+abandoned by a fabric reset, it does so within 64 clk cycles of the hclk edge
+that ends the START's write. The other bits of CTRL are ignored.
 
 BUSY is 1 from a START until the last result word of the frame's last pass
 has been taken at ``out_``. CORE_RESET is 1 while the core is in reset and for 31
